@@ -219,8 +219,8 @@ change `ENABLE`.
 
 `ERROR_COUNT` adds one for each of: a group-complete or load return of the current generation with nonzero status;
 a group-complete for a record that is not waiting for one from that port; a load return whose tag is not
-outstanding at that port; a load return whose record field differs from its tag's record. The last three are
-discarded; a return with a mismatched record is still used, since the tag decides where its data goes.
+outstanding at that port; a load return whose record field differs from its tag's record. The second and third
+are discarded. A return with a mismatched record is still used, since the tag decides where its data goes.
 `STALE_COUNT` adds one for each group-complete or load return whose generation is not the current one, which is
 discarded. A counter may add up to five events in one cycle.
 
@@ -249,6 +249,10 @@ control reset      Returns every register to its default, which clears `CTRL.ENA
 alone              and clears the four counters. Shares in flight finish and complete normally, and the
                    generation is kept. No AXI4-Lite channel is ready during the reset.
 ================== ===================================================================================
+
+The 2-bit generation tells traffic apart across the last three core resets only. A core reset must therefore
+follow the previous one by at least the longest time that a load return or group-complete can spend in the switch
+and the link controllers.
 
 Neither reset alone stops or re-phases the control clock or `ctrl_phase`. The first AXI4-Lite transfer may start
 on the first control edge after `rst_ctrl_n` rises plus the synchronizer and distribution latency, at most 8 core

@@ -87,10 +87,11 @@ A tag entry holds record, inbound slot and beat. A load return of the current ge
 is written to inbound staging at `{slot, beat}` (128 slots of 128 bits in two `cce_ram_128x64`), frees its tag,
 and is reported on `ret_*`.
 
-Ungated part: the store and load credit counters, the group-complete receiver with its credit return, and the
-port registers of `lnk_rsp_valid`, `lnk_rsp_tag` and `lnk_rsp_hdr`, so that credits, group-completes and stale
-returns are never missed while the slice is gated. They are cleared by `rst_full_n` alone, except the return
-registers, which are cleared by `rst_n`.
+Ungated part: the store and load credit counters, the group-complete receiver with its credit return, the port
+registers of `lnk_rsp_valid`, `lnk_rsp_tag` and `lnk_rsp_hdr`, and the generation check of returns with its
+`stale` and `error` pulses, so that credits, group-completes and stale returns are never missed while the slice is
+gated. The credit counters and the group-complete receiver are cleared by `rst_full_n` alone, the return registers
+and their check by `rst_n`.
 
 Sequencer `cce_seq`
 -------------------

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan of Volery-CCE was reviewed before any design work, with only the requirements and the plan as input.
+Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own hazards under resets and
+reordering. The budgets were computed again from the requirements. Only faults that could be shown with a failing
+case were reported.
+
+Thirteen faults were found, and every one is fixed in the specification as it now stands. Each is covered by a
+testbench run, a protocol model or a flow run, named in the last column. The bench runs are `workload`, `idle`,
+`core_reset`, `ctrl_reset`, `full_reset`, `tables`, `shares`, `roundtrip`, `noc_slow`, `reorder` and `errors`.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - After one core reset the generation is 1. A control reset alone then cleared it to 0, so every
+       group-complete and load return of the shares in flight was discarded as stale, and those shares never
+       completed.
+     - serious
+     - Only a full reset clears the generation. A core reset alone advances it and a control reset alone keeps
+       it (*Volery-CCE interface*, section Resets).
+     - `ctrl_reset`, a control reset in mid-traffic after an earlier core reset, with every share in flight
+       completing with correct data. Protocol model.
+   * - 2
+     - A core reset in mid-traffic, then a new descriptor at once. NoC read returns owed from before the reset,
+       which carry no tag, went into the new share's outbound slots and were stored to the switch. Stale
+       `noc_wr_done` pulses retired new records before their writes.
+     - serious
+     - The top counts the reads and writes still owed on the free-running clock, cleared only by a full reset,
+       and discards that many returns and acknowledgements after a core reset. `desc_ready` stays low until none
+       are owed (*Volery-CCE interface*, section Resets).
+     - `core_reset`, with reads and writes owed at the reset and a descriptor offered in the first cycle after
+       it, data and completions checked. Protocol model.
+   * - 3
+     - A core reset set a store credit counter back to full while the link controller still held those stores,
+       and the returning credits overflowed it. Group-completes dropped during the reset, or reaching a gated idle
+       slice up to a round trip later, returned no `gc_credit`, and the group-complete channel starved.
+     - serious
+     - Link credit counters start at zero after a full reset and count the credits granted. They and the
+       group-complete receiver sit before the slice's entry gate and only a full reset clears them. Every
+       group-complete returns exactly one credit (specification, sections Port slice and Resets in the
+       partitions).
+     - `core_reset`, with credits at zero at the reset and late group-completes into an idle slice, under
+       assertions that no counter passes its depth and that every credit comes home. `errors`, for stale and
+       unexpected group-completes. Protocol model.
+   * - 4
+     - With the divider reset by `rst_ctrl_n`, `clk_ctrl` stopped and its own reset synchronizer could never
+       release. Reset by `rst_core_n` instead, it restarted in the other phase half the time, 889 ps off the
+       AXI4-Lite master.
+     - serious
+     - Only a full reset clears the divider and `ctrl_phase`. Both synchronizers run on the free-running core
+       clock and the control reset is then retimed onto `clk_ctrl` (specification, section Resets in the
+       partitions).
+     - `core_reset`, `ctrl_reset` and `full_reset`, in which `clk_ctrl` and `ctrl_phase` keep running in phase
+       and an AXI4-Lite access is made in the first cycle allowed after the reset. The four-state reset
+       simulation.
+   * - 5
+     - Inbound slots were addressed as {record[4:0], beat}, so records r and r + 32 shared them. With
+       group-completes out of order, record 40 was picked while record 72 still held those slots, and each chunk
+       was written back with the other's data.
+     - serious
+     - The sequencer keeps a free map of 32 inbound chunk slots. A pick takes a free slot, which travels in the
+       load command and the tag entry and is freed when its fourth NoC write is issued (specification, section
+       Table sizes).
+     - `reorder`, with group-completes in other than ascending order from a slow peer and NoC write credits
+       withheld, data checked. `tables`, with every slot in use. Protocol and pipeline models.
+   * - 6
+     - The store header (group handle, chunk address, record, generation) had no source in the slice, which sees
+       only 128 bits of NoC data.
+     - moderate
+     - The sequencer sends each chunk's store header to the four slices with the chunk's first NoC read, and each
+       slice queues 32 of them beside its outbound staging (specification, section Function).
+     - Every run checks every header field of every store beat and load request, `workload` at full rate.
+   * - 7
+     - Two shares of one tensor on one multicast group both sent their chunk 0 as (group, 0), so the switch added
+       the second share's contribution into the first share's sum.
+     - serious
+     - The descriptor carries the share's first chunk address within the group's multicast object, and both
+       headers, now 64 bits, carry the chunk's address (*Volery-CCE interface*, section Ports).
+     - `shares`, back-to-back shares on one group with a round trip longer than a share's stores. The switch
+       model reduces by group and chunk address and flags any collision.
+   * - 8
+     - A tag is held for the round trip plus the slice's own 3 cycles, so 64 tags gave 95 to 97% of full rate at
+       a 64-cycle round trip. The outbound slots likewise cover 117 cycles of NoC read latency, not 128.
+     - moderate
+     - `LOAD_TAGS` counts the loads outstanding beyond the port, and the tag table has `LOAD_TAGS` + 4 entries.
+       The outbound figure is quoted as 117 cycles (specification, section Table sizes).
+     - `roundtrip`, full rate at a round trip of exactly `LOAD_TAGS` cycles at the port and the expected drop at
+       a longer one. `workload`.
+   * - 9
+     - With a ready on the NoC request channels, a one-cycle drop of the write ready found five 512-bit lines
+       already in the registered pipeline, and the merge overwrote them.
+     - moderate
+     - NoC read and write requests use credits (`noc_rd_credit`, `noc_wr_credit`), so the block never issues a
+       request that cannot be taken (*Volery-CCE interface*, section Local NoC).
+     - `noc_slow`, with NoC credits returned slowly and in bursts, and no line lost or repeated.
+   * - 10
+     - At about 0.13 um2 a cell with scan flops, the planned 52 x 125 um slice started at 61% utilization and
+       the sequencer at 60%, against 53%.
+     - serious
+     - Partitions are sized from 0.13 um2 a cell plus the SRAMs' LEF area. Slices are about 57 x 133 um, the
+       sequencer about 45 x 133 um and the die about 330 x 165 um, all set again from the first synthesis
+       (specification, section Floorplan).
+     - First synthesis cell counts. The floorplan check of utilization in each partition.
+   * - 11
+     - The plan allowed 35 + 30 ps between port registers, but sign-off holds the registers on port paths within
+       5% of the period (44 ps) of their mean. West-strip port registers on a local delay chain landed 46 ps off at FF.
+     - serious
+     - Port registers stay within 20 ps of their mean at SS and FF at every level, and the west strip's port
+       registers hang on a tap of the band trunk (specification, section Clock plan).
+     - Routed timing and the clock arrival table at SS and FF, for the spread of the port registers. Sign-off's
+       clocks check.
+   * - 12
+     - The SRAM's Liberty view already charges each macro about 6 mW at full rate, and a fixed 3 mW a macro would
+       have been added on top, so the IR split was sized for the wrong current.
+     - moderate
+     - No fixed macro power is added. Each SRAM must draw at least 3 mW in the check, and power is added only
+       where gating takes one below that (specification, section Power).
+     - Sign-off power and IR at each level, with each SRAM's power read from the instance report.
+   * - 13
+     - Clocking the SRAMs one buffer early (30 to 60 ps) bought nothing, since the read path has about 475 ps of
+       slack, and pushed the total skew to 95 to 125 ps.
+     - moderate
+     - SRAM clock pins sit at the flops' leaf level and never later than the flops' mean (specification, section
+       Clock plan).
+     - Routed timing and the clock arrival table, at every SRAM clock pin against its flops' mean.
+
+Notes that were not faults
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 33 22
+
+   * - case
+     - why no fix
+     - covered by
+   * - The oldest-ready pick over 256 entries in one cycle has about 150 ps of slack at SS, but only if its ready
+       bits and head mask come straight from registers.
+     - Both are registered, as the specification now states (section Throughput and latency).
+     - Pipeline model. Routed timing of the sequencer.
+   * - The share figure leaves out only the switch model's own delays, so the block's own latency, counted at 55
+       to 75 cycles, stands against the 76 allowed.
+     - It fits, with one cycle left at the top of the range. The group-complete path and the write merge are kept
+       as short as timing allows.
+     - `workload`, which measures the share time. `roundtrip`.
+
+A later change to the architecture is reviewed in the same way, and its findings are added to these tables.
