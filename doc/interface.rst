@@ -254,7 +254,9 @@ The 2-bit generation tells traffic apart across the last three core resets only.
 follow the previous one by at least the longest time that a load return or group-complete can spend in the switch
 and the link controllers.
 
-Neither reset alone stops or re-phases the control clock or `ctrl_phase`. The first AXI4-Lite transfer may start
+Neither reset alone stops or re-phases the control clock or `ctrl_phase`. During a full reset the divider is held,
+so the control clock gate passes every core pulse to let the control registers take the reset, and `ctrl_phase`
+is low. The divided clock and `ctrl_phase` start together on the first cycle after the full reset ends. The first AXI4-Lite transfer may start
 on the first control edge after `rst_ctrl_n` rises plus the synchronizer and distribution latency, at most 8 core
 cycles; the testbench tries an access exactly then. No port accepts a transfer while the logic behind it is in
 reset: `desc_ready`, `axil_awready`, `axil_wready` and `axil_arready` are low and `cpl_valid`, `axil_bvalid`,

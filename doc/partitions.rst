@@ -185,3 +185,9 @@ Top to partitions
 - The store header and load command are copied to all four slices through one channel register each way. Slice
   events reach the sequencer through one channel register.
 - `wd_valid` is `noc_wr_done` less the acknowledgements owed from before a core reset.
+- The top's own data clock (queues, lanes, channel registers) is gated off while no descriptor credit is out. This
+  relies on the sequencer sending nothing (`rd_*`, `sh_*`, `lc_*`, `wr_*`, `cpl_*`) and the slices sending no
+  `ob_free`, `lc_free` or `ret_*` while no descriptor is held. Group-complete events and the `stale` and `error`
+  pulses pass on the free-running clock, because they can arrive after a core reset with nothing held.
+- The descriptor intake needs no skid buffer. `desc_ready` counts the descriptor that may arrive in the current
+  cycle against the credits, so it comes from registers and no transfer ever waits.

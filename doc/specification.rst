@@ -82,7 +82,7 @@ Top
    * - function
      - what it holds
    * - descriptor intake
-     - skid buffer, field decode and the 16 descriptor credits toward the sequencer
+     - the 16 descriptor credits toward the sequencer, counted one cycle ahead so that no skid buffer is needed
    * - completion queue
      - 16 completions of 64 bits
    * - control registers

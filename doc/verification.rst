@@ -1,0 +1,216 @@
+Verification
+============
+
+Volery-CCE is verified at the top level by one self-checking testbench, `volery_cce_tb` in `tb/`. It is written
+from the interface specification and the partition boundaries alone, and it sees the design only at its ports:
+the design stands once as `dut` with its default parameters, and the bench neither reaches inside it nor writes
+files. Around the block the bench models the local NoC, the switch behind the four link ports, the software that
+posts descriptors and takes completions, and an AXI4-Lite master on the control clock. Every transfer that the
+block makes is checked as it happens, and every run ends with a check of the registers and of what is still owed.
+
+The bench is built with Verilator (`--binary --timing`) together with every RTL file and the SRAM model
+`macros/fakeregfile_128x64.v`. For runs of our own, the kit's clock-gate cell is modelled by
+`tb/cells/ICGx2_ASAP7_75t_R.v`:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 3 -Wno-fatal --top-module volery_cce_tb -o volery_cce_tb \
+       tb/volery_cce_tb.sv tb/cells/ICGx2_ASAP7_75t_R.v macros/fakeregfile_128x64.v rtl/common/*.v \
+       rtl/slice/*.v rtl/seq/*.v rtl/top/*.v rtl/volery_cce.v
+   obj_dir/volery_cce_tb +test=workload +period_ns=0.889
+
+A run passes when its last line is `BENCH PASS`. The first failed check prints its cycle and cause, then
+`BENCH FAIL`, and ends the run (`+max_errors=N` lets more through). Each run has a watchdog on its cycle count.
+
+Clock, reset and timing
+-----------------------
+
+The core clock period comes from `+period_ns`. The bench drives its inputs and samples the block's outputs on
+the rising edge of `clk`, so a value sampled at an edge is the one held in the cycle that the edge ends. Every
+run starts with both reset pins low for 20 cycles, and no output is judged before a reset has had 8 cycles to
+act. The NoC and link credits are granted 16 cycles after a full reset ends, at one pulse a cycle.
+
+We allow 8 core cycles from either edge of a reset pin to its effect inside the block. The interface
+specification gives this figure for the release of the control reset; the bench uses it for the assertion of
+every reset as well. From 8 cycles after a pin falls until it rises, the valids and readies that the
+specification names for that reset must be low. Traffic between the pin's fall and the end of those 8 cycles
+is still checked against the traffic from before the reset.
+
+The AXI4-Lite master samples and drives only on core edges that end a cycle in which `ctrl_phase` was high.
+Outside a full reset, `ctrl_phase` must alternate in every core cycle, so a reset alone that stops or
+re-phases the control clock fails at once.
+
+Models
+------
+
+NoC model
+~~~~~~~~~
+
+Local memory holds a hash of the line address, so the bench knows every source line without storing it. The
+model answers each read 16 cycles after its request and acknowledges each write 8 cycles after it, in order and
+at most one a cycle. It returns a read credit when it answers a read and a write credit when it acknowledges a
+write. Some runs return credits in bursts: the model then lets returns pile up and releases all of them at once
+after a gap of 10 to 80 cycles.
+
+Every read address must be the next line of the share that the bench expects, in descriptor order and beat
+order. Every write address must be a destination line of a share in flight that has not been written yet, and
+its data must equal the reduced data that the bench computes on its own from the descriptor. Each destination
+line is checked exactly once, and a completion must find all its lines acknowledged.
+
+Switch model
+~~~~~~~~~~~~
+
+The switch model sits behind all four link ports. It grants 64 store and 64 load credits a port and returns each
+4 cycles after the beat or request that used it. Each port's link controller starts with 8 group-complete
+credits.
+
+- Every store beat is checked in full: the expected chunk and beat in the order of the chunks' first NoC reads,
+  group, chunk address, generation, opcode, zero tag and zero reserved bits, the record (the same on all four
+  ports and never reused while another chunk still holds it), and the data.
+- The model reduces each (group, chunk address, beat) of each port over the block's quarter and three simulated
+  peers, adding 32-bit lanes modulo 2^32. A peer's quarter is a hash of group, chunk, beat, port and peer. A
+  second store to a (group, chunk, beat) that is still in flight is a collision and fails the run.
+- A chunk's group-complete is sent on each port `+gc_delay` cycles (default 40) after the chunk's last store beat
+  on all four ports. Runs may add a random delay per chunk on every port (reordering chunks) or on one port only
+  (a slow peer). The header echoes record and generation.
+- Every load request is checked for group, chunk address, beat order within the chunk, record and generation as
+  stored, opcode, zero reserved bits, and a tag that is not outstanding on that port. A load may only follow all
+  four group-completes of its chunk, and a ready chunk may not be loaded while an older chunk that became ready
+  no later is still waiting.
+- Load requests are answered `+ld_delay` cycles later (default 40) with the reduced quarter, in order or
+  shuffled, at most one a cycle per port.
+- Every group-complete must get exactly one `gc_credit` back within 4 cycles, and a link controller may never
+  hold more than its 8 credits.
+
+The block may never send a store, load request, NoC read or NoC write without a credit of that kind.
+
+Intake, completion and control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptors are offered back to back and held until taken. A descriptor may only be taken while `CTRL.ENABLE`
+is set (allowing 5 cycles after the write response that clears it) and, after a core reset, only once the NoC
+owes nothing from before the reset.
+
+Every completion is checked for tag, group, length, error bit, zero reserved bits and descriptor order, and
+`cpl_data` must hold while `cpl_ready` is low. Its `cycles` field must not exceed the cycles from the
+descriptor's acceptance to the first cycle of `cpl_valid`. When `cpl_ready` has been high throughout, it must
+also be no more than 8 below them.
+
+The AXI4-Lite master runs one access at a time. It checks that no response comes without a request, and that a
+response holds until it is taken. At the end of every run it reads `STATUS`, `GENERATION` and the four counters
+and compares them with the bench's own counts.
+
+Figures
+-------
+
+The workload run prints four figures, defined as follows.
+
+======================== ==================================================================================
+figure                   definition
+======================== ==================================================================================
+`store_bytes_per_cycle`  Store beats on all four ports times 16 B, over a window of 2,048 cycles that starts
+                         512 cycles after the first store beat of the sustained part.
+`load_bytes_per_cycle`   Load-return beats on all four ports times 16 B, over the same window.
+`share_cycles`           For the lone 64 KiB share, the cycles from its descriptor's acceptance
+                         (`desc_valid && desc_ready`) to its completion (`cpl_valid && cpl_ready`), less
+                         `gc_delay` and `ld_delay`. Every cycle inside the block and the NoC model counts.
+`gc_to_load_cycles`      The largest, over the lone share's 256 chunks, of the cycles from the cycle in
+                         which the last of the chunk's four `gc_valid` is presented to the cycle in which its
+                         first `ld_valid` appears on any port.
+======================== ==================================================================================
+
+The specification's goals for them are at least 64, at least 64, at most 1,100 and at most 16. The bench prints
+the figures and does not judge them. The workload run also prints `workload_from_ns` and `workload_to_ns`, the
+times of the store window, and the idle run prints `idle_from_ns` and `idle_to_ns` for its polling window, so
+that power can be taken over those windows.
+
+Runs
+----
+
+Each run is selected by `+test=NAME`.
+
+============== ==================================================================================================
+run            what it covers
+============== ==================================================================================================
+workload       One 64 KiB share (256 chunks) alone, then eleven shares of 32 to 128 chunks back to back on four
+               groups with both phases overlapped and `STATUS` polled. Prints the figures. Power workload.
+idle           Register map: `ID` and `PARAMS`, `CTRL` read-back and the `wstrb[0]` rule, writes to read-only and
+               unlisted addresses, address bits 1:0, and `desc_ready` within 4 cycles of `CTRL.ENABLE` being set
+               and cleared. Then 3,000 cycles with intake enabled, no descriptors and `STATUS` polled, in which
+               nothing may leave on a link or NoC request port.
+reset_core     Core reset alone in mid-traffic with the NoC slowed (reads 40 cycles, writes 30) so that reads and
+               writes are owed across the reset. `STATUS` and `GENERATION` are read during the reset and a
+               descriptor is offered in the first cycle after it. Stale group-completes and load returns are held
+               over the reset and then released. Checks that dropped shares never complete, that intake waits until
+               nothing is owed, that later shares are correct, and that `STALE_COUNT` is exact.
+reset_ctrl     A core reset, then a control reset alone while four shares are in flight. Every share in flight
+               completes with correct data. An AXI4-Lite read is made on the first control edge allowed after the
+               reset, `CTRL.ENABLE` and the counters read zero, `GENERATION` is kept, and a descriptor offered in
+               the first cycle after the reset waits until the bench sets `CTRL.ENABLE` again.
+reset_full     A core reset to move the generation, then a full reset in mid-traffic. The models are reset with the
+               block, the registers and `GENERATION` read zero on the first control edge allowed after the reset,
+               and a descriptor offered at once is taken within 5 cycles of `CTRL.ENABLE` being written.
+reset_credit   The block spends all its store credits and 32 load credits while the switch withholds returns and
+               holds the group-completes of eight stored chunks. A core reset follows. Four of those chunks'
+               group-completes arrive during the reset and four into the idle block after it, and then the withheld
+               credits return. A new share must stop at exactly 64 store beats a port while returns are withheld
+               again. Every `gc_credit` must come home.
+full_tables    With group-completes held, a 256-chunk share, a 64-chunk share and a one-chunk share fill all 256
+               records (checked at the ports and in `STATUS`), with store credits withheld for 150 cycles on the
+               way. Then a 200-cycle load round trip fills every tag, and withheld NoC write credits fill all 32
+               inbound slots.
+same_group     Seven back-to-back shares of 1 to 30 chunks on one group with distinct chunk ranges and a 200-cycle
+               group-complete delay, a share whose chunk address wraps at 16 bits and whose lines wrap at 42 bits,
+               and twenty one-chunk shares, with `cpl_ready` random and `STATUS` polled.
+load_rate      A 128-chunk share stored with its group-completes held, then released at once, at a load round trip
+               of `LOAD_TAGS` cycles (requests must reach at least 0.98 a cycle a port) and of 1.5 times that (the
+               rate must lie within 0.05 of the tag count over the round trip).
+noc_credit     64 read and 64 write credits, returned in bursts after long gaps, under four 48-chunk shares.
+gc_order       A slow peer on port 2 (up to 160 extra cycles), chunks reordered by up to 40 cycles, shuffled load
+               returns, and NoC write credits withheld for 150 of every 250 cycles. The run must see chunks become
+               ready out of age order and two chunks whose records differ by 32 in inbound staging together.
+errors         Nonzero status on one group-complete and on one load return, a load return with a wrong record
+               field, and a duplicate group-complete from a port that has already delivered its own. Then, into the
+               idle block, an unexpected group-complete, a return with an unknown tag, and a stale message of each
+               kind. `ERROR_COUNT` must read 6, `STALE_COUNT` 2, and the error bits of the three shares must be set,
+               set and clear.
+============== ==================================================================================================
+
+Every run checks every completion and every NoC write.
+
+Design-review findings
+----------------------
+
+The findings of the plan's design review that need a bench test are covered as follows. The others are covered
+by synthesis, the floorplan checks, timing and the power checks.
+
+===== ========================================================================= =====================================
+#     failing case                                                              run
+===== ========================================================================= =====================================
+1     A control reset alone cleared the generation after a core reset.          reset_ctrl
+2     NoC returns and `wr_done` pulses owed across a core reset reached new     reset_core
+      shares.
+3     A core reset refilled a store credit counter, and group-completes in or   reset_credit
+      after a reset lost their credits.
+4     A reset alone stopped or re-phased the control clock.                     reset_core, reset_ctrl, reset_full
+5     Records 32 apart shared an inbound slot when group-completes came out of  gc_order
+      order.
+6     The store header had no source in the slice.                              every run (header checks)
+7     Two shares on one group collided at the switch.                           same_group
+8     64 tags fell short of full rate at a 64-cycle round trip.                 load_rate
+9     A ready drop on the NoC request channels lost beats.                      noc_credit
+===== ========================================================================= =====================================
+
+Readings where the specification is open
+----------------------------------------
+
+The bench takes the following readings where the specification does not decide.
+
+- A group-complete or load return with nonzero status is used like a good one: the chunk becomes ready, is loaded
+  and written back with the data returned, and the share completes with its error bit set.
+- A load return whose record field differs from its tag's record is used and counted in `ERROR_COUNT`. Whether it
+  sets the completion's error bit is left open, so the error run places it in a share that also has a status
+  error.
+- A stale message counts only in `STALE_COUNT`, never in `ERROR_COUNT`.
+- Whether a message that arrives during a core reset is counted as stale is left open. The bench either keeps
+  messages out of the reset or accepts either count for them.

@@ -1,0 +1,85 @@
+// Completion queue from the sequencer to the completion port.
+module cce_cpl_queue (
+  input  wire        clk,
+  input  wire        clk_data,
+  input  wire        scan_en,
+  input  wire        rst_n,
+  input  wire        push,
+  input  wire [63:0] push_data,
+  output reg         cpl_valid,
+  input  wire        cpl_ready,
+  output reg  [63:0] cpl_data,
+  output reg         taken
+);
+
+  // Fifteen ring entries and the port register hold the sixteen completions that the descriptor credits allow.
+  wire [959:0] ring;
+  reg  [3:0]   head;
+  reg  [3:0]   tail;
+  reg  [3:0]   count;
+
+  wire ring_empty = count == 4'd0;
+  wire take = cpl_valid & cpl_ready;
+  wire load = !cpl_valid | take;
+  wire pop = load & !ring_empty;
+  wire store = push & !(load & ring_empty);
+
+  // RING
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 4'd0;
+      tail <= 4'd0;
+      count <= 4'd0;
+    end else begin
+      if (pop)
+        head <= (head == 4'd14) ? 4'd0 : head + 4'd1;
+      if (store)
+        tail <= (tail == 4'd14) ? 4'd0 : tail + 4'd1;
+      count <= count + {3'd0, store} - {3'd0, pop};
+    end
+  end
+
+  // Each entry has its own clock gate in place of a load multiplexer. The entry at tail is always free, so it is
+  // written on every push, also when the completion goes straight to the port register.
+  genvar i;
+  generate
+    for (i = 0; i < 15; i = i + 1) begin : entry
+      localparam [3:0] INDEX = i;
+
+      wire        entry_clk;
+      reg  [63:0] data;
+
+      cce_icg u_gate (
+        .clk     (clk_data),
+        .en      (push & (tail == INDEX)),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        data <= push_data;
+      end
+
+      assign ring[64*i+63:64*i] = data;
+    end
+  endgenerate
+
+  // PORT REGISTER
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      if (load)
+        cpl_valid <= push | !ring_empty;
+      taken <= take;
+    end
+  end
+
+  // An empty ring passes the sequencer's completion straight to the port register.
+  always @(posedge clk_data) begin
+    if (load)
+      cpl_data <= ring_empty ? push_data : ring[64*head +: 64];
+  end
+
+endmodule

@@ -1,0 +1,49 @@
+// Descriptor intake with the sequencer's descriptor credits.
+module cce_intake (
+  input  wire         clk,
+  input  wire         clk_intake,
+  input  wire         rst_n,
+  input  wire         enable,
+  input  wire         core_run,
+  input  wire         draining,
+  input  wire         desc_valid,
+  output reg          desc_ready,
+  input  wire [127:0] desc_data,
+  input  wire         cpl_taken,
+  output reg          dsc_valid,
+  output reg  [127:0] dsc_data,
+  output wire         accept,
+  output wire         busy
+);
+
+  reg  [4:0] credits;
+
+  assign accept = desc_valid & desc_ready;
+
+  wire [4:0] credits_next = credits - {4'd0, dsc_valid} + {4'd0, cpl_taken};
+
+  // The descriptor that may be taken in this cycle is counted before it arrives, so desc_ready comes from
+  // registers alone and no descriptor waits for a credit.
+  wire       credit_left = credits_next > {4'd0, desc_ready};
+
+  assign busy = (credits != 5'd16) | dsc_valid;
+
+  // CREDITS AND READY
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 5'd16;
+      dsc_valid <= 1'b0;
+      desc_ready <= 1'b0;
+    end else begin
+      credits <= credits_next;
+      dsc_valid <= accept;
+      desc_ready <= enable & core_run & !draining & credit_left;
+    end
+  end
+
+  // DATA
+  always @(posedge clk_intake) begin
+    dsc_data <= desc_data;
+  end
+
+endmodule

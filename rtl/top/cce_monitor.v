@@ -1,0 +1,53 @@
+// Event counters and the sequencer's status, on the free-running core clock.
+module cce_monitor (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        desc_event,
+  input  wire        cpl_event,
+  input  wire [3:0]  stale_event,
+  input  wire [4:0]  error_event,
+  input  wire [4:0]  seq_descs,
+  input  wire [8:0]  seq_records,
+  output reg  [31:0] desc_count,
+  output reg  [31:0] cpl_count,
+  output reg  [31:0] stale_count,
+  output reg  [31:0] error_count,
+  output reg  [4:0]  st_descs,
+  output reg  [8:0]  st_records
+);
+
+  reg  [2:0] stale_sum;
+  reg  [2:0] error_sum;
+
+  wire [2:0] stale_total = {2'd0, stale_event[0]} + {2'd0, stale_event[1]} + {2'd0, stale_event[2]}
+                         + {2'd0, stale_event[3]};
+  wire [2:0] error_total = {2'd0, error_event[0]} + {2'd0, error_event[1]} + {2'd0, error_event[2]}
+                         + {2'd0, error_event[3]} + {2'd0, error_event[4]};
+
+  // COUNTERS
+  // The pulses of one cycle are added up in a register first, to keep the carry chain short.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stale_sum <= 3'd0;
+      error_sum <= 3'd0;
+      desc_count <= 32'd0;
+      cpl_count <= 32'd0;
+      stale_count <= 32'd0;
+      error_count <= 32'd0;
+    end else begin
+      stale_sum <= stale_total;
+      error_sum <= error_total;
+      desc_count <= desc_count + {31'd0, desc_event};
+      cpl_count <= cpl_count + {31'd0, cpl_event};
+      stale_count <= stale_count + {29'd0, stale_sum};
+      error_count <= error_count + {29'd0, error_sum};
+    end
+  end
+
+  // SEQUENCER STATUS
+  always @(posedge clk) begin
+    st_descs <= seq_descs;
+    st_records <= seq_records;
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+// Reset distribution registers and clock enable of one partition.
+module cce_partition_control (
+  input  wire clk,
+  input  wire core_sync_n,
+  input  wire ctrl_sync_n,
+  input  wire present,
+  input  wire busy,
+  output reg  rst_n,
+  output reg  rst_full_n,
+  output reg  clk_en
+);
+
+  reg  [3:0] hold;
+  reg  [2:0] quiet;
+
+  // Any reset counts as a transfer. present rises one cycle before the transfer reaches the partition, which then
+  // keeps its clock in that cycle and for 8 cycles after.
+  wire       restart = present | !(core_sync_n & ctrl_sync_n);
+
+  wire [3:0] hold_next = restart ? 4'd8 : hold - {3'd0, hold != 4'd0};
+  wire [2:0] quiet_next = (restart | busy) ? 3'd0 : quiet + {2'd0, quiet != 3'd4};
+
+  // RESET DISTRIBUTION
+  always @(posedge clk) begin
+    rst_n <= core_sync_n;
+    rst_full_n <= core_sync_n | ctrl_sync_n;
+  end
+
+  // CLOCK ENABLE
+  always @(posedge clk) begin
+    hold <= hold_next;
+    quiet <= quiet_next;
+    clk_en <= (hold != 4'd0) | (quiet_next != 3'd4);
+  end
+
+endmodule
