@@ -79,13 +79,19 @@ module cce_slice_return (
   // The write into inbound staging is driven from this register, so ret_valid rises in the cycle
   // of the write.
   always @(posedge gclk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       ret_valid <= 1'b0;
-      unexpected <= 1'b0;
-    end else begin
+    else
       ret_valid <= current & hit;
+  end
+
+  // A return with no outstanding tag can reach a gated slice, whose tag table then holds no tag,
+  // so the miss is registered on the free-running clock to be counted either way.
+  always @(posedge clk) begin
+    if (!rst_n)
+      unexpected <= 1'b0;
+    else
       unexpected <= current & !hit;
-    end
   end
 
   always @(posedge gclk) begin
