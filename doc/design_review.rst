@@ -9,7 +9,7 @@ case were reported.
 
 Thirteen faults were found, and every one is fixed in the specification as it now stands. Each is covered by a
 testbench run, a protocol model or a flow run, named in the last column. The bench runs are `workload`, `idle`,
-`core_reset`, `ctrl_reset`, `full_reset`, `tables`, `shares`, `roundtrip`, `noc_slow`, `reorder` and `errors`.
+`reset_core`, `reset_ctrl`, `reset_full`, `reset_credit`, `full_tables`, `same_group`, `load_rate`, `noc_credit`, `gc_order` and `errors`.
 
 Findings
 --------
@@ -30,7 +30,7 @@ Findings
      - serious
      - Only a full reset clears the generation. A core reset alone advances it and a control reset alone keeps
        it (*Volery-CCE interface*, section Resets).
-     - `ctrl_reset`, a control reset in mid-traffic after an earlier core reset, with every share in flight
+     - `reset_ctrl`, a control reset in mid-traffic after an earlier core reset, with every share in flight
        completing with correct data. Protocol model.
    * - 2
      - A core reset in mid-traffic, then a new descriptor at once. NoC read returns owed from before the reset,
@@ -40,7 +40,7 @@ Findings
      - The top counts the reads and writes still owed on the free-running clock, cleared only by a full reset,
        and discards that many returns and acknowledgements after a core reset. `desc_ready` stays low until none
        are owed (*Volery-CCE interface*, section Resets).
-     - `core_reset`, with reads and writes owed at the reset and a descriptor offered in the first cycle after
+     - `reset_core`, with reads and writes owed at the reset and a descriptor offered in the first cycle after
        it, data and completions checked. Protocol model.
    * - 3
      - A core reset set a store credit counter back to full while the link controller still held those stores,
@@ -51,7 +51,7 @@ Findings
        group-complete receiver sit before the slice's entry gate and only a full reset clears them. Every
        group-complete returns exactly one credit (specification, sections Port slice and Resets in the
        partitions).
-     - `core_reset`, with credits at zero at the reset and late group-completes into an idle slice, under
+     - `reset_credit`, with credits at zero at the reset and late group-completes into an idle slice, under
        assertions that no counter passes its depth and that every credit comes home. `errors`, for stale and
        unexpected group-completes. Protocol model.
    * - 4
@@ -62,7 +62,7 @@ Findings
      - Only a full reset clears the divider and `ctrl_phase`. Both synchronizers run on the free-running core
        clock and the control reset is then retimed onto `clk_ctrl` (specification, section Resets in the
        partitions).
-     - `core_reset`, `ctrl_reset` and `full_reset`, in which `clk_ctrl` and `ctrl_phase` keep running in phase
+     - `reset_core`, `reset_ctrl` and `reset_full`, in which `clk_ctrl` and `ctrl_phase` keep running in phase
        and an AXI4-Lite access is made in the first cycle allowed after the reset. The four-state reset
        simulation.
    * - 5
@@ -73,8 +73,8 @@ Findings
      - The sequencer keeps a free map of 32 inbound chunk slots. A pick takes a free slot, which travels in the
        load command and the tag entry and is freed when its fourth NoC write is issued (specification, section
        Table sizes).
-     - `reorder`, with group-completes in other than ascending order from a slow peer and NoC write credits
-       withheld, data checked. `tables`, with every slot in use. Protocol and pipeline models.
+     - `gc_order`, with group-completes in other than ascending order from a slow peer and NoC write credits
+       withheld, data checked. `full_tables`, with every slot in use. Protocol and pipeline models.
    * - 6
      - The store header (group handle, chunk address, record, generation) had no source in the slice, which sees
        only 128 bits of NoC data.
@@ -88,7 +88,7 @@ Findings
      - serious
      - The descriptor carries the share's first chunk address within the group's multicast object, and both
        headers, now 64 bits, carry the chunk's address (*Volery-CCE interface*, section Ports).
-     - `shares`, back-to-back shares on one group with a round trip longer than a share's stores. The switch
+     - `same_group`, back-to-back shares on one group with a round trip longer than a share's stores. The switch
        model reduces by group and chunk address and flags any collision.
    * - 8
      - A tag is held for the round trip plus the slice's own 3 cycles, so 64 tags gave 95 to 97% of full rate at
@@ -96,7 +96,7 @@ Findings
      - moderate
      - `LOAD_TAGS` counts the loads outstanding beyond the port, and the tag table has `LOAD_TAGS` + 4 entries.
        The outbound figure is quoted as 117 cycles (specification, section Table sizes).
-     - `roundtrip`, full rate at a round trip of exactly `LOAD_TAGS` cycles at the port and the expected drop at
+     - `load_rate`, full rate at a round trip of exactly `LOAD_TAGS` cycles at the port and the expected drop at
        a longer one. `workload`.
    * - 9
      - With a ready on the NoC request channels, a one-cycle drop of the write ready found five 512-bit lines
@@ -104,7 +104,7 @@ Findings
      - moderate
      - NoC read and write requests use credits (`noc_rd_credit`, `noc_wr_credit`), so the block never issues a
        request that cannot be taken (*Volery-CCE interface*, section Local NoC).
-     - `noc_slow`, with NoC credits returned slowly and in bursts, and no line lost or repeated.
+     - `noc_credit`, with NoC credits returned slowly and in bursts, and no line lost or repeated.
    * - 10
      - At about 0.13 um2 a cell with scan flops, the planned 52 x 125 um slice started at 61% utilization and
        the sequencer at 60%, against 53%.
@@ -154,6 +154,6 @@ Notes that were not faults
        to 75 cycles, stands against the 76 allowed.
      - It fits, with one cycle left at the top of the range. The group-complete path and the write merge are kept
        as short as timing allows.
-     - `workload`, which measures the share time. `roundtrip`.
+     - `workload`, which measures the share time. `load_rate`.
 
 A later change to the architecture is reviewed in the same way, and its findings are added to these tables.

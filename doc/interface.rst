@@ -83,7 +83,8 @@ bits         field          meaning
 `[7:0]`      `tag`          the descriptor's tag
 `[19:8]`     `group`        the descriptor's group
 `[27:20]`    `count_m1`     the descriptor's length field
-`[28]`       `error`        a group-complete or load return of this share carried a nonzero status
+`[28]`       `error`        a group-complete or load return of this share carried a nonzero status, or a
+                            load return's record field differed from its tag's record
 `[31:29]`    reserved       zero
 `[63:32]`    `cycles`       core cycles from the descriptor's arrival in the sequencer to its completion
                             leaving the sequencer, saturating at 2^32 - 1
@@ -221,15 +222,18 @@ change `ENABLE`.
 a group-complete for a record that is not waiting for one from that port; a load return whose tag is not
 outstanding at that port; a load return whose record field differs from its tag's record. The second and third
 are discarded. A return with a mismatched record is still used, since the tag decides where its data goes.
-`STALE_COUNT` adds one for each group-complete or load return whose generation is not the current one, which is
-discarded. A counter may add up to five events in one cycle.
+`STALE_COUNT` adds one for each group-complete or load return whose generation is not the current one, and for
+each that arrives while the core logic is in reset. Such a message is discarded and is never also counted in
+`ERROR_COUNT`. A counter may add several events in one cycle and misses none. `STATUS.BUSY` is high while the block holds
+a descriptor, from at most 2 cycles after it is accepted until its completion is taken.
 
 Resets
 ------
 
 Both reset pins are asynchronous at the pin and are synchronized on the free-running core clock inside the block,
 so either must be held low for at least 16 core cycles with `clk` running. A full reset is both pins low together,
-for at least 16 cycles.
+for at least 16 cycles. The outputs named below go quiet within 8 cycles after a pin falls. After a full reset the
+NoC and the link controllers may grant credits from the 16th cycle after both pins have risen.
 
 ================== ===================================================================================
 reset              effect

@@ -20,19 +20,37 @@ The bench is built with Verilator (`--binary --timing`) together with every RTL 
    obj_dir/volery_cce_tb +test=workload +period_ns=0.889
 
 A run passes when its last line is `BENCH PASS`. The first failed check prints its cycle and cause, then
-`BENCH FAIL`, and ends the run (`+max_errors=N` lets more through). Each run has a watchdog on its cycle count.
+`BENCH FAIL`, and ends the run. Each run has a watchdog on its cycle count. The run list needs only `+test` and
+`+period_ns`, and the other plusargs serve our own runs.
+
+=================== ======== ==========================================================================
+plusarg             default  effect
+=================== ======== ==========================================================================
+`+test=NAME`        workload the run, from the table below
+`+period_ns=P`      0.889    core clock period
+`+gc_delay=N`       40       switch delay from a chunk's last store beat to its group-completes
+`+ld_delay=N`       40       switch delay from a load request to its return
+`+seed=N`           1        seed of the bench's own random choices
+`+max_errors=N`     1        failed checks printed before the run ends
+=================== ======== ==========================================================================
+
+The bench draws its random choices from its own generator, so a run takes the same course on RTL and on a
+netlist. Runs that need other switch delays set them themselves.
 
 Clock, reset and timing
 -----------------------
 
-The core clock period comes from `+period_ns`. The bench drives its inputs and samples the block's outputs on
-the rising edge of `clk`, so a value sampled at an edge is the one held in the cycle that the edge ends. Every
-run starts with both reset pins low for 20 cycles, and no output is judged before a reset has had 8 cycles to
-act. The NoC and link credits are granted 16 cycles after a full reset ends, at one pulse a cycle.
+The core clock period comes from `+period_ns`. The bench samples the block's outputs on the rising edge of
+`clk`, so a value sampled at an edge is the one held in the cycle that the edge ends. It works out its inputs
+for the next cycle at the same edge and applies them at the falling edge that follows, so that no input can
+change while the edge is still spreading through a gated or buffered clock tree in a netlist.
+
+Every run starts with both reset pins low for 20 cycles, and no output is judged before a reset has had 8
+cycles to act. The NoC and link credits are granted 16 cycles after a full reset ends, at one pulse a cycle.
 
 We allow 8 core cycles from either edge of a reset pin to its effect inside the block. The interface
-specification gives this figure for the release of the control reset; the bench uses it for the assertion of
-every reset as well. From 8 cycles after a pin falls until it rises, the valids and readies that the
+specification gives this figure for the release of the control reset, and the bench uses it for the assertion
+of every reset as well. From 8 cycles after a pin falls until it rises, the valids and readies that the
 specification names for that reset must be low. Traffic between the pin's fall and the end of those 8 cycles
 is still checked against the traffic from before the reset.
 
@@ -70,15 +88,15 @@ credits.
 - The model reduces each (group, chunk address, beat) of each port over the block's quarter and three simulated
   peers, adding 32-bit lanes modulo 2^32. A peer's quarter is a hash of group, chunk, beat, port and peer. A
   second store to a (group, chunk, beat) that is still in flight is a collision and fails the run.
-- A chunk's group-complete is sent on each port `+gc_delay` cycles (default 40) after the chunk's last store beat
-  on all four ports. Runs may add a random delay per chunk on every port (reordering chunks) or on one port only
-  (a slow peer). The header echoes record and generation.
+- A chunk's group-complete is sent on each port `gc_delay` cycles after the chunk's last store beat on all four
+  ports. Runs may add a random delay per chunk on every port (reordering chunks) or on one port only (a slow
+  peer). The header echoes record and generation.
 - Every load request is checked for group, chunk address, beat order within the chunk, record and generation as
-  stored, opcode, zero reserved bits, and a tag that is not outstanding on that port. A load may only follow all
-  four group-completes of its chunk, and a ready chunk may not be loaded while an older chunk that became ready
-  no later is still waiting.
-- Load requests are answered `+ld_delay` cycles later (default 40) with the reduced quarter, in order or
-  shuffled, at most one a cycle per port.
+  stored, opcode, zero reserved bits, and a tag that is not outstanding on that port. No more loads may be
+  outstanding on a port than the tag table has entries. A load may only follow all four group-completes of its
+  chunk, and a ready chunk may not be loaded while an older chunk that became ready no later is still waiting.
+- Load requests are answered `ld_delay` cycles later with the reduced quarter, in order or shuffled, at most
+  one a cycle per port.
 - Every group-complete must get exactly one `gc_credit` back within 4 cycles, and a link controller may never
   hold more than its 8 credits.
 
@@ -96,9 +114,12 @@ Every completion is checked for tag, group, length, error bit, zero reserved bit
 descriptor's acceptance to the first cycle of `cpl_valid`. When `cpl_ready` has been high throughout, it must
 also be no more than 8 below them.
 
-The AXI4-Lite master runs one access at a time. It checks that no response comes without a request, and that a
-response holds until it is taken. At the end of every run it reads `STATUS`, `GENERATION` and the four counters
-and compares them with the bench's own counts.
+The AXI4-Lite master runs one access at a time, with the write address and data together or in either order.
+It checks that no response comes without a request, and that a response holds until it is taken. In the idle
+and same_group runs it holds `bready` and `rready` low at random. While traffic runs, `STATUS` must show `BUSY`
+when a share is in flight, and at least as many records as there are chunks between their first NoC read and
+their last write acknowledgement. At the end of every run the master reads `STATUS`, `GENERATION` and the four
+counters and compares them with the bench's own counts.
 
 Figures
 -------
@@ -127,8 +148,6 @@ that power can be taken over those windows.
 Runs
 ----
 
-Each run is selected by `+test=NAME`.
-
 ============== ==================================================================================================
 run            what it covers
 ============== ==================================================================================================
@@ -147,9 +166,10 @@ reset_ctrl     A core reset, then a control reset alone while four shares are in
                completes with correct data. An AXI4-Lite read is made on the first control edge allowed after the
                reset, `CTRL.ENABLE` and the counters read zero, `GENERATION` is kept, and a descriptor offered in
                the first cycle after the reset waits until the bench sets `CTRL.ENABLE` again.
-reset_full     A core reset to move the generation, then a full reset in mid-traffic. The models are reset with the
-               block, the registers and `GENERATION` read zero on the first control edge allowed after the reset,
-               and a descriptor offered at once is taken within 5 cycles of `CTRL.ENABLE` being written.
+reset_full     A core reset of the idle block with a descriptor offered in the first cycle after it, which must
+               complete, then a full reset in mid-traffic. The models are reset with the block, the registers and
+               `GENERATION` read zero on the first control edge allowed after the reset, and a descriptor offered
+               at once is taken within 5 cycles of `CTRL.ENABLE` being written.
 reset_credit   The block spends all its store credits and 32 load credits while the switch withholds returns and
                holds the group-completes of eight stored chunks. A core reset follows. Four of those chunks'
                group-completes arrive during the reset and four into the idle block after it, and then the withheld
@@ -160,11 +180,12 @@ full_tables    With group-completes held, a 256-chunk share, a 64-chunk share an
                way. Then a 200-cycle load round trip fills every tag, and withheld NoC write credits fill all 32
                inbound slots.
 same_group     Seven back-to-back shares of 1 to 30 chunks on one group with distinct chunk ranges and a 200-cycle
-               group-complete delay, a share whose chunk address wraps at 16 bits and whose lines wrap at 42 bits,
-               and twenty one-chunk shares, with `cpl_ready` random and `STATUS` polled.
+               group-complete delay, and a share whose chunk address wraps at 16 bits and whose lines wrap at
+               42 bits, with `cpl_ready` random and `STATUS` polled. Then 24 one-chunk shares with `cpl_ready` held
+               low until 16 completions are owed, which fills the completion queue and the descriptor credits.
 load_rate      A 128-chunk share stored with its group-completes held, then released at once, at a load round trip
                of `LOAD_TAGS` cycles (requests must reach at least 0.98 a cycle a port) and of 1.5 times that (the
-               rate must lie within 0.05 of the tag count over the round trip).
+               rate must lie between `LOAD_TAGS` and the tag entries over the round trip, with 0.05 to spare).
 noc_credit     64 read and 64 write credits, returned in bursts after long gaps, under four 48-chunk shares.
 gc_order       A slow peer on port 2 (up to 160 extra cycles), chunks reordered by up to 40 cycles, shuffled load
                returns, and NoC write credits withheld for 150 of every 250 cycles. The run must see chunks become
@@ -173,7 +194,8 @@ errors         Nonzero status on one group-complete and on one load return, a lo
                field, and a duplicate group-complete from a port that has already delivered its own. Then, into the
                idle block, an unexpected group-complete, a return with an unknown tag, and a stale message of each
                kind. `ERROR_COUNT` must read 6, `STALE_COUNT` 2, and the error bits of the three shares must be set,
-               set and clear.
+               set and clear. Last, a burst of 8 unexpected group-completes on every port in 8 cycles, then the
+               same burst of stale ones, each of which must be counted.
 ============== ==================================================================================================
 
 Every run checks every completion and every NoC write.
@@ -184,22 +206,22 @@ Design-review findings
 The findings of the plan's design review that need a bench test are covered as follows. The others are covered
 by synthesis, the floorplan checks, timing and the power checks.
 
-===== ========================================================================= =====================================
-#     failing case                                                              run
-===== ========================================================================= =====================================
-1     A control reset alone cleared the generation after a core reset.          reset_ctrl
-2     NoC returns and `wr_done` pulses owed across a core reset reached new     reset_core
-      shares.
-3     A core reset refilled a store credit counter, and group-completes in or   reset_credit
-      after a reset lost their credits.
-4     A reset alone stopped or re-phased the control clock.                     reset_core, reset_ctrl, reset_full
-5     Records 32 apart shared an inbound slot when group-completes came out of  gc_order
-      order.
-6     The store header had no source in the slice.                              every run (header checks)
-7     Two shares on one group collided at the switch.                           same_group
-8     64 tags fell short of full rate at a 64-cycle round trip.                 load_rate
-9     A ready drop on the NoC request channels lost beats.                      noc_credit
-===== ========================================================================= =====================================
+======= ====================================================================== ====================================
+finding failing case                                                           run
+======= ====================================================================== ====================================
+1       A control reset alone cleared the generation after a core reset.       reset_ctrl
+2       NoC returns and `wr_done` pulses owed across a core reset reached new  reset_core
+        shares.
+3       A core reset refilled a store credit counter, and group-completes in   reset_credit
+        or after a reset lost their credits.
+4       A reset alone stopped or re-phased the control clock.                  reset_core, reset_ctrl, reset_full
+5       Records 32 apart shared an inbound slot when group-completes came out  gc_order
+        of order.
+6       The store header had no source in the slice.                           every run (header checks)
+7       Two shares on one group collided at the switch.                        same_group
+8       64 tags fell short of full rate at a 64-cycle round trip.              load_rate
+9       A ready drop on the NoC request channels lost beats.                   noc_credit
+======= ====================================================================== ====================================
 
 Readings where the specification is open
 ----------------------------------------
@@ -214,3 +236,6 @@ The bench takes the following readings where the specification does not decide.
 - A stale message counts only in `STALE_COUNT`, never in `ERROR_COUNT`.
 - Whether a message that arrives during a core reset is counted as stale is left open. The bench either keeps
   messages out of the reset or accepts either count for them.
+- As many loads may be outstanding beyond a port as the tag table has entries (`LOAD_TAGS` + 4), since a port
+  never has more loads outstanding than it has tags.
+- `BUSY` is taken to stay set at least until a share's completion is offered.
