@@ -81,7 +81,9 @@
   "spec": "doc/specification.rst",
   "model": "model/reference.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "cce_slice",
+    "cce_seq"
   ],
   "platform": "asap7",
   "flow": {
