@@ -71,8 +71,9 @@ port                     dir   function
 `gce_error`              out   its status was nonzero
 `ird_valid`              out   inbound read data, exactly 3 cycles after `ir_valid`
 `ird_data[127:0]`        out
-`stale`                  out   pulse: a stale load return or group-complete was discarded
-`error`                  out   pulse: an error that `ERROR_COUNT` counts was seen in the slice
+`stale[1:0]`             out   pulses: a stale group-complete (bit 0) or load return (bit 1) was discarded
+`error[1:0]`             out   pulses: an error that `ERROR_COUNT` counts, on a group-complete (bit 0) or a
+                               load return (bit 1)
 ======================== ===== ===============================================================================
 
 Outbound staging holds 128 slots of 128 bits in two `cce_ram_128x64`, filled in order by `ob_valid` and drained
@@ -136,7 +137,7 @@ port                     dir   function
 `cpl_data[63:0]`         out
 `st_descs[4:0]`          out   descriptors held (0 to 16)
 `st_records[8:0]`        out   records in flight (0 to 256)
-`error`                  out   pulse: an unexpected group-complete was discarded
+`error[3:0]`             out   pulses: an unexpected group-complete from slice i (bit i) was discarded
 ======================== ===== ===============================================================================
 
 Credits and windows kept by the sequencer, all set by the core reset:

@@ -221,9 +221,9 @@ module volery_cce (
   wire           channel_to_seq;
 
   // Events and status
-  wire [3:0]     slice_stale;
-  wire [3:0]     slice_error;
-  wire           seq_error;
+  wire [7:0]     slice_stale;
+  wire [7:0]     slice_error;
+  wire [3:0]     seq_error;
   wire [4:0]     seq_st_descs;
   wire [8:0]     seq_st_records;
   wire [4:0]     st_descs;
@@ -602,8 +602,8 @@ module volery_cce (
     .gce_error     (slice_gce_error[0]),
     .ird_valid     (ird_valid[0]),
     .ird_data      (ird_data[127:0]),
-    .stale         (slice_stale[0]),
-    .error         (slice_error[0])
+    .stale         (slice_stale[1:0]),
+    .error         (slice_error[1:0])
   );
 
   cce_slice u_slice1 (
@@ -655,8 +655,8 @@ module volery_cce (
     .gce_error     (slice_gce_error[1]),
     .ird_valid     (ird_valid[1]),
     .ird_data      (ird_data[255:128]),
-    .stale         (slice_stale[1]),
-    .error         (slice_error[1])
+    .stale         (slice_stale[3:2]),
+    .error         (slice_error[3:2])
   );
 
   cce_slice u_slice2 (
@@ -708,8 +708,8 @@ module volery_cce (
     .gce_error     (slice_gce_error[2]),
     .ird_valid     (ird_valid[2]),
     .ird_data      (ird_data[383:256]),
-    .stale         (slice_stale[2]),
-    .error         (slice_error[2])
+    .stale         (slice_stale[5:4]),
+    .error         (slice_error[5:4])
   );
 
   cce_slice u_slice3 (
@@ -761,8 +761,8 @@ module volery_cce (
     .gce_error     (slice_gce_error[3]),
     .ird_valid     (ird_valid[3]),
     .ird_data      (ird_data[511:384]),
-    .stale         (slice_stale[3]),
-    .error         (slice_error[3])
+    .stale         (slice_stale[7:6]),
+    .error         (slice_error[7:6])
   );
 
   // SEQUENCER

@@ -16,7 +16,7 @@ module cce_seq_board (
   input  wire        written_error,
   output wire        retire,
   output wire        retire_error,
-  output reg         error,
+  output reg  [3:0]  error,
   output wire        active
 );
 
@@ -185,29 +185,14 @@ module cce_seq_board (
     end
   end
 
-  // Up to four events can arrive in one cycle but leave as one pulse a cycle. The surplus waits in a count
-  // that saturates at fifteen.
-  reg  [3:0] pending;
-  wire       pending_any = pending != 4'd0;
-  wire [2:0] unexpected_count = {2'd0, unexpected[0]} + {2'd0, unexpected[1]} + {2'd0, unexpected[2]} + {2'd0, unexpected[3]};
-  wire [4:0] pending_sum = {1'b0, pending} + {2'd0, unexpected_count} - {4'd0, pending_any};
-
+  // One bit a port, since all four can miss in one cycle
   always @(posedge clk) begin
     if (!rst_n)
-      pending <= 4'd0;
-    else if (pending_sum[4])
-      pending <= 4'd15;
+      error <= 4'd0;
     else
-      pending <= pending_sum[3:0];
+      error <= unexpected;
   end
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      error <= 1'b0;
-    else
-      error <= pending_any;
-  end
-
-  assign active = pick_valid | (|unexpected) | pending_any | error;
+  assign active = pick_valid | (|unexpected) | (|error);
 
 endmodule

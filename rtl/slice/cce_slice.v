@@ -52,8 +52,8 @@ module cce_slice #(
   output wire         gce_error,
   output wire         ird_valid,
   output wire [127:0] ird_data,
-  output wire         stale,
-  output wire         error
+  output reg  [1:0]   stale,             // group-complete, return
+  output reg  [1:0]   error              // group-complete, return
 );
 
   reg          rst_q;
@@ -152,21 +152,17 @@ module cce_slice #(
   );
 
   // EVENT PULSES
-  cce_slice_merge u_stale (
-    .clk        (clk),
-    .rst_full_n (rst_full_q),
-    .first      (gc_stale),
-    .second     (return_stale),
-    .pulse      (stale)
-  );
-
-  cce_slice_merge u_error (
-    .clk        (clk),
-    .rst_full_n (rst_full_q),
-    .first      (gc_error),
-    .second     (return_error),
-    .pulse      (error)
-  );
+  // A group-complete and a return can both be stale or in error in one cycle, so each keeps
+  // its own bit and the top adds them up.
+  always @(posedge clk) begin
+    if (!rst_full_q) begin
+      stale <= 2'd0;
+      error <= 2'd0;
+    end else begin
+      stale <= {return_stale, gc_stale};
+      error <= {return_error, gc_error};
+    end
+  end
 
   // STORES
   cce_slice_store u_store (

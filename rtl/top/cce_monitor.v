@@ -4,8 +4,8 @@ module cce_monitor (
   input  wire        rst_n,
   input  wire        desc_event,
   input  wire        cpl_event,
-  input  wire [3:0]  stale_event,
-  input  wire [4:0]  error_event,
+  input  wire [7:0]  stale_event,
+  input  wire [11:0] error_event,
   input  wire [4:0]  seq_descs,
   input  wire [8:0]  seq_records,
   output reg  [31:0] desc_count,
@@ -16,20 +16,32 @@ module cce_monitor (
   output reg  [8:0]  st_records
 );
 
-  reg  [2:0] stale_sum;
-  reg  [2:0] error_sum;
+  reg  [3:0] stale_sum;
+  reg  [3:0] error_sum;
+  reg  [3:0] stale_total;
+  reg  [3:0] error_total;
 
-  wire [2:0] stale_total = {2'd0, stale_event[0]} + {2'd0, stale_event[1]} + {2'd0, stale_event[2]}
-                         + {2'd0, stale_event[3]};
-  wire [2:0] error_total = {2'd0, error_event[0]} + {2'd0, error_event[1]} + {2'd0, error_event[2]}
-                         + {2'd0, error_event[3]} + {2'd0, error_event[4]};
+  integer index;
+
+  // EVENTS OF ONE CYCLE
+  always @(*) begin
+    stale_total = 4'd0;
+    for (index = 0; index < 8; index = index + 1)
+      stale_total = stale_total + {3'd0, stale_event[index]};
+  end
+
+  always @(*) begin
+    error_total = 4'd0;
+    for (index = 0; index < 12; index = index + 1)
+      error_total = error_total + {3'd0, error_event[index]};
+  end
 
   // COUNTERS
   // The pulses of one cycle are added up in a register first, to keep the carry chain short.
   always @(posedge clk) begin
     if (!rst_n) begin
-      stale_sum <= 3'd0;
-      error_sum <= 3'd0;
+      stale_sum <= 4'd0;
+      error_sum <= 4'd0;
       desc_count <= 32'd0;
       cpl_count <= 32'd0;
       stale_count <= 32'd0;
@@ -39,8 +51,8 @@ module cce_monitor (
       error_sum <= error_total;
       desc_count <= desc_count + {31'd0, desc_event};
       cpl_count <= cpl_count + {31'd0, cpl_event};
-      stale_count <= stale_count + {29'd0, stale_sum};
-      error_count <= error_count + {29'd0, error_sum};
+      stale_count <= stale_count + {28'd0, stale_sum};
+      error_count <= error_count + {28'd0, error_sum};
     end
   end
 
