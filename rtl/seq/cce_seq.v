@@ -48,11 +48,12 @@ module cce_seq (
   output wire [63:0]  cpl_data,
   output wire [4:0]   st_descs,
   output wire [8:0]   st_records,
-  output wire         error
+  output wire [3:0]   error              // unexpected group-complete, by slice
 );
 
   // ENTRY CLOCK GATE
   wire gclk;
+  reg  rst_q;
 
   cce_icg u_gate (
     .clk     (clk),
@@ -60,6 +61,12 @@ module cce_seq (
     .test_en (scan_en),
     .gclk    (gclk)
   );
+
+  // RESET INPUT REGISTER
+  // The core reset is registered before it fans out to the tables, so the port budget covers one register.
+  always @(posedge gclk) begin
+    rst_q <= rst_n;
+  end
 
   assign scan_out = 4'd0;
 
@@ -82,7 +89,7 @@ module cce_seq (
   reg         wd_valid_q;
 
   always @(posedge gclk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       dsc_valid_q <= 1'b0;
       rd_token_q <= 1'b0;
       ob_free_q <= 4'd0;
@@ -131,7 +138,7 @@ module cce_seq (
 
   cce_seq_desc u_desc (
     .clk              (gclk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_q),
     .scan_en          (scan_en),
     .dsc_valid        (dsc_valid_q),
     .dsc_data         (dsc_data_q),
@@ -163,7 +170,7 @@ module cce_seq (
 
   cce_seq_issue u_issue (
     .clk              (gclk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_q),
     .next_valid       (next_valid),
     .next_index       (next_index),
     .next_source      (next_source),
@@ -234,7 +241,7 @@ module cce_seq (
 
   cce_seq_board u_board (
     .clk            (gclk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_q),
     .alloc          (alloc),
     .alloc_record   (alloc_record),
     .gce_valid      (gce_valid_q),
@@ -262,7 +269,7 @@ module cce_seq (
 
   cce_seq_load u_load (
     .clk              (gclk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_q),
     .pick_any         (pick_any),
     .pick_valid       (pick_valid),
     .pick_record      (pick_record),
@@ -294,7 +301,7 @@ module cce_seq (
 
   cce_seq_write u_write (
     .clk              (gclk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_q),
     .scan_en          (scan_en),
     .ret_valid        (ret_valid_q),
     .ret_slot         (ret_slot_q),
@@ -321,7 +328,7 @@ module cce_seq (
   wire events_active = dsc_valid_q | (|ret_valid_q) | (|gce_valid_q) | wi_valid_q | wd_valid_q;
 
   always @(posedge gclk) begin
-    if (!rst_n)
+    if (!rst_q)
       busy <= 1'b0;
     else
       busy <= credits_active | events_active | desc_active | issue_active | board_active | load_active | write_active;
