@@ -27,6 +27,10 @@ port                dir   function
 `busy`              out   registered: the partition holds work, so the top must keep `clk_en` high
 =================== ===== =====================================================================================
 
+Each partition registers `rst_n` and `rst_full_n` at its input before they fan out, so it takes no transfer in
+the first cycle after its `rst_n` rises. The top sends nothing to a partition until at least 2 cycles after it releases
+that partition's reset.
+
 The entry gate `cce_icg` is the first cell behind `clk`. Registers that must see every cycle (the slice's credit
 counters and group-complete receiver) take `clk` before the gate. The top drives `clk_en` from a register and holds
 it high during any reset, from the cycle in which it presents a transfer to the partition until the partition's
