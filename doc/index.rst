@@ -11,3 +11,5 @@ Volery-CCE is the two-phase allreduce requester of one scale-up plane, hardened 
    partitions
    integration
    design_review
+   models
+   verification

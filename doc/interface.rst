@@ -205,7 +205,8 @@ address   register         access contents
 `0x008`   `STATUS`         RO     `[0]` `DESC_READY`, `[1]` `BUSY` (a descriptor is in flight),
                                   `[2]` `CORE_RESET` (the core logic is in reset), `[3]` `DRAINING` (NoC
                                   traffic from before a core reset is still owed), `[12:8]` descriptors in
-                                  the sequencer (0 to 16), `[24:16]` records in flight (0 to 256)
+                                  the sequencer (0 to 16), `[24:16]` records in flight (0 to 256),
+                                  `[29:25]` partition clocks running (bit i slice i, bit 4 the sequencer)
 `0x00C`   `GENERATION`     RO     `[1:0]` current generation
 `0x010`   `DESC_COUNT`     RO     descriptors accepted, wrapping
 `0x014`   `CPL_COUNT`      RO     completions taken, wrapping
@@ -257,6 +258,10 @@ alone              and clears the four counters. Shares in flight finish and com
 The 2-bit generation tells traffic apart across the last three core resets only. A core reset must therefore
 follow the previous one by at least the longest time that a load return or group-complete can spend in the switch
 and the link controllers.
+
+A completion still queued when a core reset starts is dropped with its share. The switch may still hold partial
+sums of a dropped share, so software must not post that share again under the same chunk addresses; it must use
+a fresh chunk range or have the group cleared at the switch first.
 
 Neither reset alone stops or re-phases the control clock or `ctrl_phase`. During a full reset the divider is held,
 so the control clock gate passes every core pulse to let the control registers take the reset, and `ctrl_phase`

@@ -86,7 +86,7 @@ slots at each chunk's first read. The store command queue holds 32 headers and n
 reason. A store beat leaves when its slot is filled, its header is queued, and a store credit is held.
 
 The load command queue holds 8 commands. Each command becomes four load requests, one a cycle, beats 0 to 3,
-each with a free tag and a load credit. The tag table has `LOAD_TAGS + 4` entries (default `LOAD_TAGS` = 64, range
+each with a free tag and a load credit. The tag table has `LOAD_TAGS + 4` entries (`LOAD_TAGS` = 96, range
 32 to 96), so that `LOAD_TAGS` loads can be outstanding beyond the port while the slice allocates and frees tags.
 A tag entry holds record, inbound slot and beat. A load return of the current generation with an outstanding tag
 is written to inbound staging at `{slot, beat}` (128 slots of 128 bits in two `cce_ram_128x64`), frees its tag,
@@ -151,11 +151,14 @@ counter                         start   rule
 =============================== ======= ===========================================================================
 read queue tokens               8       minus one per `rd_valid`, plus one per `rd_token`
 outbound slots, one per slice   128     minus four at each chunk's first read, plus one per `ob_free[i]`
-load command credits, per slice 8       minus one per `lc_valid`, plus one per `lc_free[i]`
-writes in flight                32      minus one per `wr_valid`, plus one per `wd_valid`
+load command credits, per slice 8       minus one at each pick, plus one per `lc_free[i]`
+writes in flight                32      minus one at each write pick, plus one per `wd_valid`
 records                         256     a record is taken at its chunk's first read and retired in order
 inbound chunk slots             32      a free map; a pick takes one, `wi_last` frees it
 =============================== ======= ===========================================================================
+
+Credits are charged when the pick is made, not when its command leaves, because up to four picks can be in
+the pipeline before the first command reaches the output register.
 
 The top's descriptor credits start at 16, drop by one for each descriptor sent to the sequencer and rise by one for
 each completion taken at `cpl_ready`, so the sequencer never holds more than 16 descriptors and the completion queue

@@ -178,17 +178,20 @@ Records
 Outbound slots
    A slot is reserved at its line's NoC read and freed when its store beat leaves the port. The loop takes the
    NoC's read latency plus 11 cycles of the block's own (read queue, port registers, lane register, staging write
-   and read, packetizer, the free pulse and its channel register). At one slot a cycle, 128 slots hold full rate
-   for a NoC read latency of up to 117 cycles. The store command queue holds one header per four slots, 32 in
+   and read, packetizer, the free pulse and its channel register). At one slot a cycle, 128 slots would hold full
+   rate for a NoC read latency of up to 117 cycles. Because four slots are reserved at each chunk's first read,
+   up to three reserved slots wait for reads not yet issued, and full rate holds up to 114 cycles. The store command queue holds one header per four slots, 32 in
    all, and so cannot overflow while outbound slots are free.
 
 Load tags
    `LOAD_TAGS` is the number of loads that may be outstanding beyond the link port. A tag is held for the round
    trip at the port plus the slice's own allocation, port and lookup cycles, so the table has `LOAD_TAGS` + 4
    entries. Full rate then holds for a round trip of exactly `LOAD_TAGS` cycles at the port, and beyond that the
-   load rate falls to `LOAD_TAGS` over the round trip. `LOAD_TAGS` is 64 by default and may be set from 32 to 96
-   after trial synthesis. It is the parameter that moves the slice's size most. The 7-bit tag covers the 100
-   entries of the largest setting.
+   load rate falls to `LOAD_TAGS` over the round trip. The plan set 64 and accepted 32 to 96 after trial synthesis,
+   because it is the parameter that moves the slice's size most. The first synthesis put the slice at about
+   9,000 cells against its estimate of 22,000, and no accepted value comes near the estimate (about 44 cells a
+   tag), so `LOAD_TAGS` is set to 96, the value nearest it. Full rate then holds for round trips up to 96 cycles
+   at the port. The 7-bit tag covers the 100 entries.
 
 Inbound chunk slots
    A chunk slot is held from its pick to its fourth NoC write. That is the load round trip at the port plus about
@@ -201,7 +204,7 @@ Inbound chunk slots
 
 Queues and windows
    The read queue's 8 tokens cover its loop of about 4 cycles. The 8 load commands a slice cover the load command
-   credit loop of about 6 cycles and absorb picks while a slice waits for tags or load credits. The 32 writes in
+   credit loop of about 12 cycles, counted from the pick, and absorb picks while a slice waits for tags or load credits. The 32 writes in
    flight cover a NoC write acknowledgement latency of up to about 21 cycles at full rate, since about 11 cycles
    of that window are the block's own. The testbench's NoC acknowledges after 8.
 
