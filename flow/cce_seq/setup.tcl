@@ -1,0 +1,30 @@
+# FLOORPLAN
+# The height is the row's, shared with the slices; the width follows from the synthesized area.
+set die_height 133.0
+set utilization 0.53
+set core_margin_x 1.08
+set core_margin_y 2.16
+
+# MACROS
+set west_ram {u_even/*}
+set east_ram {u_odd/*}
+set macro_halo 2.0
+set ram_pin_strip 3.0
+
+# PINS
+set pin_layer_north_south M5
+set pin_layer_west_east M4
+
+# POWER GRID
+set grid_style partition
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+
+# SCAN
+set scan_chains 4
+set scan_no_chain_end {*stage1*}
+
+# PLACEMENT
+set place_density 0.65

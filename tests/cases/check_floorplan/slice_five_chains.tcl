@@ -1,0 +1,2 @@
+source flow/cce_slice/setup.tcl
+set scan_chains 5
