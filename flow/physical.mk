@@ -66,3 +66,9 @@ check-floorplan: $(addprefix place-,$(LEVELS))
 
 check-floorplan-cases:
 	@sh tests/cases/check_floorplan/run.sh
+
+# README PICTURE
+.PHONY: picture
+picture: place-volery_cce
+	LEVEL=volery_cce STAGE=placed PICTURE=$(CURDIR)/runs/volery_cce/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -threads 1 scripts/layout_picture.tcl

@@ -2,3 +2,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 synth-1,cce_slice,synth,66b5611,177.6,0.0,,,,8832,1539.7,LOAD_TAGS 64; ideal clocks and no wires; area without SRAMs
 synth-1,cce_seq,synth,66b5611,186.7,0.0,,,,38813,5228.3,ideal clocks and no wires; area without SRAMs
 synth-1,volery_cce,synth,66b5611,182.0,0.0,,,,12000,2011.5,the top's own cells with the partitions as black boxes; ideal clocks and no wires
+place-1,cce_slice,place,66b5611,97.3,0.0,-12.2,,,9844,1836.0,die 45.74 x 132.84 um; utilization 52.8%; ideal clocks; hold not yet repaired
+place-1,cce_seq,place,66b5611,75.1,0.0,-9.3,,,39392,5858.0,die 97.25 x 132.84 um; utilization 52.5%; ideal clocks; hold not yet repaired
+place-1,volery_cce,place,66b5611,3.5,0.0,-9.3,,,17664,2546.0,die 338.31 x 157.41 um; partitions as placement-stage views with zero insertion (estimate); worst path ends on a scan lockup latch

@@ -1,0 +1,87 @@
+# Volery-CCE
+
+Volery-CCE is the two-phase allreduce requester of one scale-up plane in the training accelerator's scale-up
+endpoint. For each chunk of a share it reduce-stores the local contribution to the scale-up switch over four link
+ports, multicast-loads the reduced chunk once all four ports report its group complete, and writes it back over
+the local NoC. It is built in ASAP7 for a 1.125 GHz core clock (889 ps at SS, 0.63 V, 100 C) as four port-slice
+partitions (`cce_slice`, `u_slice0` to `u_slice3`) and a sequencer partition (`cce_seq`, `u_seq`) under the top
+level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
+
+![Placed top level: four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/layout.png)
+
+The design is **not signed off**. It has been synthesized and placed at every level. Clock trees, routing, GDS and
+the full sign-off runs are the next work.
+
+## Targets and results
+
+Figures come from the run named in each row. "Open" means the run that measures the target has not been made.
+
+| target | limit | measured | run and commit |
+|---|---|---|---|
+| store throughput | at least 64 B a cycle | 64.00 B a cycle | bench `workload`, signoff bench at 1fdab6e |
+| load throughput | at least 64 B a cycle | 64.00 B a cycle | bench `workload`, signoff bench at 1fdab6e |
+| 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | bench `workload`, signoff bench at 1fdab6e |
+| group-complete to first load request | at most 16 cycles | 13 cycles | bench `workload`, signoff bench at 1fdab6e |
+| setup at SS, placed, ideal clocks | WNS no worse than -45 ps | slice +97.3, sequencer +75.1, top +3.5 ps | `place-1`, runs/placement.rst, 66b5611 |
+| setup and hold, flat, extracted, both modes and corners | no violation | open | |
+| core insertion, root to any clock pin | at most 595 ps | open | |
+| control insertion | at most 714 ps | open | |
+| core skew across both levels | at most 100 ps | open | |
+| hold buffers | under 10% of standard-cell area | open | |
+| idle power against full load | at most 15% | open | |
+| SLVT share of cells | at most 32% | 8.1% slice, 7.9% sequencer, 5.7% top (synthesis) | `synth-1`, runs/synthesis.rst, 66b5611 |
+| utilization at the start | 53% per partition | 52.8% slice, 52.5% sequencer | `place-1`, 66b5611 |
+| channels between partitions | at most 12 um | 10 um | `place-1`, 66b5611 |
+| static IR drop | 1.5% per level, 3% per rail | open | |
+| size against the estimate of 118,000 cells | estimate | 86,141 synthesized (slice 8,832 x 4, sequencer 38,813, top 12,000) | `synth-1`, 66b5611 |
+| mutants | 26 of 30, 14 of 20 in control | slice 25 of 30, sequencer 22 of 30 at 1fdab6e; being raised | signoff mutants |
+
+Sizes differ from the plan's estimates: the slice is about 9,000 cells against 22,000 even at the largest tag
+count (96), and the sequencer about 39,000 against 20,000. runs/synthesis.rst gives the causes.
+
+## Closed and open
+
+Closed: the specification, interface and partition documents, the design review table, the protocol and pipeline
+models, the reference model, the full RTL, the testbench with its twelve runs, the constraints of every level and
+mode, synthesis, floorplan, scan stitching and placement of every level with setup inside 5% of the period.
+
+Open: clock trees, timing and hold repair, routing, GDS, the hand-off views, every layout, power and timing check of
+sign-off, flat timing across the levels, the clock arrival table, idle power, IR drop, coverage and RTL freeze.
+
+## Tools
+
+The project needs, as installed on the build machine: `signoff` (the project's sign-off, which judges every
+level), Yosys with its built-in `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout with its
+Python module, and the ASAP7 platform of the OpenROAD flow under `$FLOW_HOME/platforms/asap7`. `make model` also
+needs Debian's `rumur`, and runs outside CI.
+
+## Building
+
+The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench and mutant checks at
+every level, takes the slice through placement and its floorplan check, and runs sign-off's early constraint check
+on every level.
+
+| command | what it does |
+|---|---|
+| `make synth` | synthesizes every level into build/LEVEL/synth.v |
+| `make place` | floorplan, scan and placement of every level (the top on the partitions' placement views) |
+| `make check-floorplan` | holds every placed level to the floorplan and scan targets |
+| `make model` | runs the Murphi models (about 8 minutes) |
+| `make picture` | renders the placed top level for this page |
+
+A stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | RTL: common wrappers, top, sequencer and slice units |
+| macros/ | behavioural model of the SRAM macro |
+| tb/ | the top-level testbench |
+| model/ | Murphi models and the reference model |
+| constraints/ | SDC of every level and mode |
+| flow/ | the Tcl flow library, synthesis and physical stages, per-block settings |
+| signoff/ | sign-off configurations and the locked limits |
+| scripts/ | the project's own checks |
+| doc/ | specification, interface, partitions, integration notes, review, models, verification |
+| runs/ | run table, run records, pictures and report excerpts |
