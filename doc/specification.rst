@@ -444,7 +444,12 @@ strip 15 um wide along the west edge.
 - Width is 15 + 4 x 57 + 45 + 4 x 10 = 328 um, about 330 um.
 - Height is 133 + 10 (the channel above the band) + 20 = 163 um, about 165 um.
 
-The die is therefore about 330 x 165 um, close to the 2:1 outline asked for. The band holds a lane block under
+The die is therefore about 330 x 165 um, close to the 2:1 outline asked for.
+
+The first synthesis moved the partitions' sizes (runs/synthesis.rst and runs/placement.rst). The slice came to
+about 9,800 placed cells and the sequencer to about 39,400, so at 53% the slice is 45.74 x 132.84 um and the
+sequencer 97.25 x 132.84 um. The row is then 4 x 45.74 + 97.25 plus four channels of 10 um and the west strip,
+and the die is 338.31 x 157.41 um, about 2.15:1. These outlines are the ones the flow uses. The band holds a lane block under
 each slice and the NoC address and merge control under the sequencer, and carries the clock trunk. The strip holds
 the intake, the completion queue, the AXI4-Lite block and the clock root. The top's 10,000 cells fill only about
 15% of band and strip. Their size is set by the pin rows, the trunk and the wide boundary buses, not by cell area.
