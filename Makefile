@@ -18,6 +18,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 include flow/synth/settings.mk
 -include flow/physical.mk
+-include flow/checks.mk
 -include model/model.mk
 include flow/ci.mk
 

@@ -54,6 +54,11 @@ of every reset as well. From 8 cycles after a pin falls until it rises, the vali
 specification names for that reset must be low. Traffic between the pin's fall and the end of those 8 cycles
 is still checked against the traffic from before the reset.
 
+A load return or group-complete that reaches the block from 8 cycles after `rst_core_n` falls until the pin
+rises is counted as stale, whatever its generation. In the first 8 cycles the block may still take a message of
+the current generation as a good one, so the runs hold the switch's own traffic over that window and
+`STALE_COUNT` is checked exactly in every run.
+
 The AXI4-Lite master samples and drives only on core edges that end a cycle in which `ctrl_phase` was high.
 Outside a full reset, `ctrl_phase` must alternate in every core cycle, so a reset alone that stops or
 re-phases the control clock fails at once.
@@ -66,14 +71,18 @@ NoC model
 
 Local memory holds a hash of the line address, so the bench knows every source line without storing it. The
 model answers each read 16 cycles after its request and acknowledges each write 8 cycles after it, in order and
-at most one a cycle. It returns a read credit when it answers a read and a write credit when it acknowledges a
-write. Some runs return credits in bursts: the model then lets returns pile up and releases all of them at once
-after a gap of 10 to 80 cycles.
+at most one a cycle, and runs may slow either. It returns a read credit when it answers a read and a write
+credit when it acknowledges a write. Some runs return credits in bursts: the model then lets returns pile up and
+releases all of them at once after a gap of 10 to 80 cycles.
 
 Every read address must be the next line of the share that the bench expects, in descriptor order and beat
 order. Every write address must be a destination line of a share in flight that has not been written yet, and
 its data must equal the reduced data that the bench computes on its own from the descriptor. Each destination
 line is checked exactly once, and a completion must find all its lines acknowledged.
+
+Two windows of the partition boundaries are also held at the ports. Lines read and not yet stored on a port may
+never exceed the 128 outbound slots of that port's slice, and NoC writes not yet acknowledged may never exceed the
+sequencer's 32 writes in flight.
 
 Switch model
 ~~~~~~~~~~~~
@@ -96,7 +105,8 @@ credits.
   outstanding on a port than the tag table has entries. A load may only follow all four group-completes of its
   chunk, and a ready chunk may not be loaded while an older chunk that became ready no later is still waiting.
 - Load requests are answered `ld_delay` cycles later with the reduced quarter, in order or shuffled, at most
-  one a cycle per port.
+  one a cycle per port. Some runs delay one port's return of each beat further, and the lagging port changes
+  from beat to beat and every eight chunks, so that each beat waits for a different slice.
 - Every group-complete must get exactly one `gc_credit` back within 4 cycles, and a link controller may never
   hold more than its 8 credits.
 
@@ -119,7 +129,10 @@ It checks that no response comes without a request, and that a response holds un
 and same_group runs it holds `bready` and `rready` low at random. While traffic runs, `STATUS` must show `BUSY`
 when a share is in flight, and at least as many records as there are chunks between their first NoC read and
 their last write acknowledgement. At the end of every run the master reads `STATUS`, `GENERATION` and the four
-counters and compares them with the bench's own counts.
+counters and compares them with the bench's own counts. `PARAMS` must read `0x6460`.
+
+`STATUS[29:25]` shows which partition clocks run. They must all run during a core reset and within the workload
+run's store window, and all be off in the idle run's polling window and at the end of every run.
 
 Figures
 -------
@@ -152,50 +165,70 @@ Runs
 run            what it covers
 ============== ==================================================================================================
 workload       One 64 KiB share (256 chunks) alone, then eleven shares of 32 to 128 chunks back to back on four
-               groups with both phases overlapped and `STATUS` polled. Prints the figures. Power workload.
+               groups with both phases overlapped and `STATUS` polled, with every partition clock running in the
+               store window. Prints the figures. Power workload.
 idle           Register map: `ID` and `PARAMS`, `CTRL` read-back and the `wstrb[0]` rule, writes to read-only and
                unlisted addresses, address bits 1:0, and `desc_ready` within 4 cycles of `CTRL.ENABLE` being set
                and cleared. Then 3,000 cycles with intake enabled, no descriptors and `STATUS` polled, in which
-               nothing may leave on a link or NoC request port.
-reset_core     Core reset alone in mid-traffic with the NoC slowed (reads 40 cycles, writes 30) so that reads and
-               writes are owed across the reset. `STATUS` and `GENERATION` are read during the reset and a
-               descriptor is offered in the first cycle after it. Stale group-completes and load returns are held
-               over the reset and then released. Checks that dropped shares never complete, that intake waits until
+               nothing may leave on a link or NoC request port and every partition clock must be off.
+reset_core     Core reset alone in mid-traffic with the NoC slowed (reads 80 cycles, writes 60, 64 credits of
+               each) so that at least 32 reads and many writes are owed across the reset. `STATUS` (with every
+               partition clock running) and `GENERATION` are read during the reset and a descriptor is offered in
+               the first cycle after it. Stale messages of the generation that follows arrive on every port in
+               every cycle from just before the reset until 10 cycles into it. The switch's own group-completes
+               and load returns are held over the start of the reset, delivered on ports 0 and 1 during it and on
+               ports 2 and 3 after it. Checks that dropped shares never complete, that intake waits until
                nothing is owed, that later shares are correct, and that `STALE_COUNT` is exact.
 reset_ctrl     A core reset, then a control reset alone while four shares are in flight. Every share in flight
                completes with correct data. An AXI4-Lite read is made on the first control edge allowed after the
                reset, `CTRL.ENABLE` and the counters read zero, `GENERATION` is kept, and a descriptor offered in
                the first cycle after the reset waits until the bench sets `CTRL.ENABLE` again.
-reset_full     A core reset of the idle block with a descriptor offered in the first cycle after it, which must
-               complete, then a full reset in mid-traffic. The models are reset with the block, the registers and
-               `GENERATION` read zero on the first control edge allowed after the reset, and a descriptor offered
-               at once is taken within 5 cycles of `CTRL.ENABLE` being written.
+reset_full     A core reset of the idle block, during which every partition clock must run, with a descriptor
+               offered in the first cycle after it, which must complete. Then a full reset in mid-traffic. The
+               models are reset with the block, the registers and `GENERATION` read zero on the first control edge
+               allowed after the reset, and a descriptor offered at once is taken within 5 cycles of
+               `CTRL.ENABLE` being written. The link then grants no store or load credits for over 100 cycles
+               while the share waits, then 5 store credits and later 3 load credits a port, and exactly that many
+               beats and requests must leave each port before the rest are granted.
 reset_credit   The block spends all its store credits and 32 load credits while the switch withholds returns and
                holds the group-completes of eight stored chunks. A core reset follows. Four of those chunks'
                group-completes arrive during the reset and four into the idle block after it, and then the withheld
                credits return. A new share must stop at exactly 64 store beats a port while returns are withheld
-               again. Every `gc_credit` must come home.
+               again. Every `gc_credit` must come home, and `STALE_COUNT` is exact.
 full_tables    With group-completes held, a 256-chunk share, a 64-chunk share and a one-chunk share fill all 256
                records (checked at the ports and in `STATUS`), with store credits withheld for 150 cycles on the
-               way. Then a 200-cycle load round trip fills every tag, and withheld NoC write credits fill all 32
-               inbound slots.
+               way. Then a load round trip of 200 to 240 cycles, with returns out of order, fills every tag and
+               frees tags out of order, and withheld NoC write credits fill all 32 inbound slots.
 same_group     Seven back-to-back shares of 1 to 30 chunks on one group with distinct chunk ranges and a 200-cycle
                group-complete delay, and a share whose chunk address wraps at 16 bits and whose lines wrap at
                42 bits, with `cpl_ready` random and `STATUS` polled. Then 24 one-chunk shares with `cpl_ready` held
                low until 16 completions are owed, which fills the completion queue and the descriptor credits.
 load_rate      A 128-chunk share stored with its group-completes held, then released at once, at a load round trip
-               of `LOAD_TAGS` cycles (requests must reach at least 0.98 a cycle a port) and of 1.5 times that (the
-               rate must lie between `LOAD_TAGS` and the tag entries over the round trip, with 0.05 to spare).
-noc_credit     64 read and 64 write credits, returned in bursts after long gaps, under four 48-chunk shares.
+               of `LOAD_TAGS` cycles (requests must reach at least 0.995 a cycle a port), of 120 cycles (the rate
+               must lie between `LOAD_TAGS` and the tag entries over the round trip, with 0.01 to spare) and of
+               1.5 times `LOAD_TAGS` (the same, with 0.05 to spare).
+noc_credit     64 read and 64 write credits, returned in bursts after long gaps, under four 48-chunk shares. Then
+               writes acknowledged after 48 cycles, with one port's returns lagging, fill the 32 writes in flight.
+               Last, under two 256-chunk shares, store credits stop on each port in turn and then on all ports
+               until the outbound slots of that port are full while lines are still to be read.
 gc_order       A slow peer on port 2 (up to 160 extra cycles), chunks reordered by up to 40 cycles, shuffled load
-               returns, and NoC write credits withheld for 150 of every 250 cycles. The run must see chunks become
-               ready out of age order and two chunks whose records differ by 32 in inbound staging together.
+               returns with one port lagging 60 cycles, and NoC write credits withheld for 150 of every 250 cycles.
+               The run must see chunks become ready out of age order and two chunks whose records differ by 32 in
+               inbound staging together. Then two 256-chunk shares start at record 255 and wrap to record 0, with
+               record 255 held back so that the ring head stays there. In the first, each chunk is loaded as it
+               becomes ready. In the second, at least 200 chunks become ready behind stopped load credits and must
+               be loaded oldest first once the credits return.
 errors         Nonzero status on one group-complete and on one load return, a load return with a wrong record
                field, and a duplicate group-complete from a port that has already delivered its own. Then, into the
                idle block, an unexpected group-complete, a return with an unknown tag, and a stale message of each
                kind. `ERROR_COUNT` must read 6, `STALE_COUNT` 2, and the error bits of the three shares must be set,
-               set and clear. Last, a burst of 8 unexpected group-completes on every port in 8 cycles, then the
-               same burst of stale ones, each of which must be counted.
+               set and clear. Then a burst of 8 unexpected group-completes on every port in 8 cycles, and the
+               same burst of stale ones, each of which must be counted. Then a 256-chunk share in which every
+               record gets a duplicate group-complete while another port is still late. Then two rounds of
+               sixteen two-chunk shares fill all 32 inbound slots behind spent NoC write credits, with one failed
+               return in each share, on the even chunks in the first round and the odd ones in the second and on
+               every port. Last, failed group-completes on each port and a wrong record field alone, each in a
+               share of its own, beside clean shares.
 ============== ==================================================================================================
 
 Every run checks every completion and every NoC write.
@@ -212,7 +245,7 @@ finding failing case                                                           r
 1       A control reset alone cleared the generation after a core reset.       reset_ctrl
 2       NoC returns and `wr_done` pulses owed across a core reset reached new  reset_core
         shares.
-3       A core reset refilled a store credit counter, and group-completes in   reset_credit
+3       A core reset refilled a store credit counter, and group-completes in   reset_credit, reset_full
         or after a reset lost their credits.
 4       A reset alone stopped or re-phased the control clock.                  reset_core, reset_ctrl, reset_full
 5       Records 32 apart shared an inbound slot when group-completes came out  gc_order
@@ -230,12 +263,12 @@ The bench takes the following readings where the specification does not decide.
 
 - A group-complete or load return with nonzero status is used like a good one: the chunk becomes ready, is loaded
   and written back with the data returned, and the share completes with its error bit set.
-- A load return whose record field differs from its tag's record is used and counted in `ERROR_COUNT`. Whether it
-  sets the completion's error bit is left open, so the error run places it in a share that also has a status
-  error.
 - A stale message counts only in `STALE_COUNT`, never in `ERROR_COUNT`.
-- Whether a message that arrives during a core reset is counted as stale is left open. The bench either keeps
-  messages out of the reset or accepts either count for them.
 - As many loads may be outstanding beyond a port as the tag table has entries (`LOAD_TAGS` + 4), since a port
   never has more loads outstanding than it has tags.
 - `BUSY` is taken to stay set at least until a share's completion is offered.
+- A partition clock runs during every reset and while its partition holds work, and is off once the block has
+  been idle for 40 cycles. The workload run's store window, with every port busy, is taken as work for all five.
+- Beyond `LOAD_TAGS` cycles the inbound chunk slots can set the load rate before the tags do, because a slot is
+  taken at the pick and a command can wait in the slice's load command queue while tags are short. At 1.5 times
+  `LOAD_TAGS` we measure 0.625 requests a cycle against 0.667 from the tags, so that point keeps its wider band.

@@ -544,6 +544,7 @@ module volery_cce (
     .draining     (read_draining | write_draining),
     .st_descs     (st_descs),
     .st_records   (st_records),
+    .clocks_on    ({seq_clk_en, slice_clk_en}),
     .gen          (gen),
     .desc_count   (desc_count),
     .cpl_count    (cpl_count),

@@ -368,6 +368,25 @@ proc check_supply_pins {layer} {
     if {[llength $faults]} { miss "supply pins: $faults, planned $layer" } else { pass "supply pins on $layer" }
 }
 
+# SUPPLY CONNECTIONS
+# Every power and ground pin of every placed cell and macro must sit on a supply net of its own kind.
+proc check_supply_connections {} {
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} { lappend loose "[plain [$inst getName]]/[[$iterm getMTerm] getName]" }
+        }
+    }
+    if {[llength $loose]} {
+        miss "supplies: [llength $loose] supply pins off their supply net: [lrange $loose 0 4]"
+    } else {
+        pass "supplies: every supply pin is on its supply net"
+    }
+}
+
 # LEVEL RULES
 proc check_slice {} {
     global outbound_rams inbound_rams
@@ -421,6 +440,7 @@ if {[catch {
     check_layers $max_routing_layer
     check_keepouts $macro_halo
     check_scan $scan_chains $scan_no_chain_end
+    check_supply_connections
     switch $level {
         cce_slice { check_slice }
         cce_seq { check_seq }

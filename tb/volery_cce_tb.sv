@@ -212,17 +212,21 @@ module volery_cce_tb;
   int  gc_slow_port;
   int  gc_slow_max;
   int  ld_shuffle;
+  int  ld_lag;             // extra return delay of one lagging port for each chunk and beat
   int  rd_latency;
   int  wr_latency;
   int  burst_gap;
   int  cpl_mode;           // 0 always ready, 1 random, 2 held low
   bit  switch_hold;        // the switch holds every group-complete and load return
+  bit [3:0] hold_ports;    // the same for some ports only
   bit  gc_hold_all;
   bit  desc_pause;
   bit  axi_ready_random;
   bit  expect_silence;
   int  load_tags;
   int  tag_entries;
+  int  twice_delay;
+  bit  twice_all;          // every chunk gets a duplicate group-complete while another port lags
 
   // shares
   longint share_source [MAX_SHARES];
@@ -240,7 +244,6 @@ module volery_cce_tb;
   longint share_cpl_taken [MAX_SHARES];
   int     share_acks [MAX_SHARES];
   bit     share_error [MAX_SHARES];
-  bit     share_error_open [MAX_SHARES];
   int     share_total;
   longint source_next;
   longint dest_next;
@@ -276,7 +279,7 @@ module volery_cce_tb;
   bit     chunk_gc_hold [MAX_CHUNKS];
   int     chunk_gc_status [MAX_CHUNKS][4];
   int     chunk_gc_extra [MAX_CHUNKS][4];
-  bit     chunk_gc_twice [MAX_CHUNKS];
+  int     chunk_gc_twice [MAX_CHUNKS];    // port that sends a duplicate group-complete, or -1
   int     next_global;
   int     epoch_first;
   int     epoch;
@@ -394,6 +397,7 @@ module volery_cce_tb;
   int expected_error;
   int stale_gc_sent;
   int stale_rsp_sent;
+  int returns_in_reset [4];
 
   // occupancy seen at the ports
   int records_seen;
@@ -401,6 +405,9 @@ module volery_cce_tb;
   int records_seen_min;
   int slot_list [POOL];
   int slots_used;
+  int staged_max [4];      // lines read for a port and not yet stored on it
+  int writes_out_max;
+  int loads_sent [4];
   int alias_seen;
   int ready_out_of_order;
 
@@ -580,17 +587,21 @@ module volery_cce_tb;
     gc_slow_port = -1;
     gc_slow_max = 0;
     ld_shuffle = 0;
+    ld_lag = 0;
+    twice_delay = 21;
+    twice_all = 0;
     rd_latency = 16;
     wr_latency = 8;
     burst_gap = 60;
     cpl_mode = 0;
     switch_hold = 0;
+    hold_ports = 0;
     gc_hold_all = 0;
     desc_pause = 0;
     axi_ready_random = 0;
     expect_silence = 0;
-    load_tags = 64;
-    tag_entries = 68;
+    load_tags = 96;
+    tag_entries = 100;
     share_total = 0;
     source_next = 42'h001_0000_0000;
     dest_next = 42'h100_0000_0000;
@@ -601,7 +612,6 @@ module volery_cce_tb;
     for (int s = 0; s < MAX_SHARES; s++) begin
       share_state[s] = 0;
       share_error[s] = 0;
-      share_error_open[s] = 0;
       share_acks[s] = 0;
       share_offer_from[s] = 0;
       share_accepted[s] = -1;
@@ -610,7 +620,7 @@ module volery_cce_tb;
     end
     for (int g = 0; g < MAX_CHUNKS; g++) begin
       chunk_gc_hold[g] = 0;
-      chunk_gc_twice[g] = 0;
+      chunk_gc_twice[g] = -1;
       for (int i = 0; i < 4; i++) begin
         chunk_gc_status[g][i] = 0;
         chunk_gc_extra[g][i] = 0;
@@ -665,8 +675,13 @@ module volery_cce_tb;
     expected_error = 0;
     stale_gc_sent = 0;
     stale_rsp_sent = 0;
+    for (int i = 0; i < 4; i++)
+      returns_in_reset[i] = 0;
     records_seen_max = 0;
     records_seen_min = 0;
+    writes_out_max = 0;
+    for (int i = 0; i < 4; i++)
+      staged_max[i] = 0;
     ready_out_of_order = 0;
     alias_seen = 0;
     for (int c = 0; c < MAX_CYCLES; c++) begin
@@ -700,6 +715,7 @@ module volery_cce_tb;
     records_seen = 0;
     slots_used = 0;
     for (int i = 0; i < 4; i++) begin
+      loads_sent[i] = 0;
       gc_pool_size[i] = 0;
       return_pool_size[i] = 0;
       outstanding[i] = 0;
@@ -948,7 +964,19 @@ module volery_cce_tb;
       read_beat = 0;
       read_chunk++;
     end
+
+    // outbound slots in use
+    for (int i = 0; i < 4; i++) begin
+      if (staged(i) > 128)
+        fail($sformatf("%0d lines read and not yet stored on port %0d, more than the 128 outbound slots", staged(i), i));
+      if (staged(i) > staged_max[i])
+        staged_max[i] = staged(i);
+    end
   endtask
+
+  function automatic int staged(input int port);
+    return (read_chunk - store_chunk[port]) * 4 + read_beat - store_beat[port];
+  endfunction
 
   task automatic observe_noc_write();
     longint line;
@@ -983,6 +1011,10 @@ module volery_cce_tb;
     ack_queue_item[ack_queue_tail % RING] = item;
     ack_queue_tail++;
     credit_return(CREDIT_WRITE, ack_queue_last);
+    if (ack_queue_tail - ack_queue_head > 32)
+      fail($sformatf("%0d NoC writes wait for acknowledgement, more than the 32 writes in flight", ack_queue_tail - ack_queue_head));
+    if (ack_queue_tail - ack_queue_head > writes_out_max)
+      writes_out_max = ack_queue_tail - ack_queue_head;
   endtask
 
   task automatic observe_write_done();
@@ -1021,12 +1053,20 @@ module volery_cce_tb;
   // SWITCH MODEL
   task automatic schedule_gc(input int g);
     int     common;
+    int     late;
     longint due;
+    late = -1;
+    if (twice_all) begin
+      chunk_gc_twice[g] = chunk_record[g] % 4;
+      late = (chunk_record[g] + 1) % 4;
+    end
     common = random_below(gc_shuffle + 1);
     for (int i = 0; i < 4; i++) begin
       due = cycle + gc_delay + common + chunk_gc_extra[g][i];
       if (i == gc_slow_port)
         due = due + random_below(gc_slow_max + 1);
+      if (i == late)
+        due = due + 30;
       gc_add(i, due, g, 0, 0);
     end
   endtask
@@ -1137,6 +1177,11 @@ module volery_cce_tb;
     end
   endtask
 
+  // Lagging port of a load return
+  function automatic int lagging_port(input int g, input int beat);
+    return (chunk_index[g] / 8 + chunk_share[g] + beat) % 4;
+  endfunction
+
   // Two chunks whose records differ by a multiple of 32 in inbound staging at once
   task automatic slot_take(input int g);
     for (int k = 0; k < slots_used; k++)
@@ -1195,6 +1240,7 @@ module volery_cce_tb;
         fail($sformatf("load request on port %0d from an idle block", i));
       credit_use(CREDIT_LOAD + i, $sformatf("load request on port %0d", i));
       loads_at[cycle]++;
+      loads_sent[i]++;
       credit_return(CREDIT_LOAD + i, cycle + credit_delay[CREDIT_LOAD + i]);
       field_group = ld_hdr[i][11:0];
       field_chunk = ld_hdr[i][27:12];
@@ -1251,17 +1297,28 @@ module volery_cce_tb;
         status = rsp_status_injected[injection];
       if (rsp_record_injected.exists(injection))
         record = record ^ rsp_record_injected[injection];
-      rsp_add(i, cycle + ld_delay + random_below(ld_shuffle + 1), g, field_tag, {6'(status), 2'(field_gen), 8'(record)}, data, 0);
+      rsp_add(i, cycle + ld_delay + random_below(ld_shuffle + 1) + ((i == lagging_port(g, field_beat)) ? ld_lag : 0), g, field_tag, {6'(status), 2'(field_gen), 8'(record)}, data, 0);
     end
   endtask
 
+  // A message in the first REACH cycles of a core reset may still be taken before the reset acts, so the count is
+  // open only there.
+  function automatic int reset_window();
+    if (core_low_at < 0)
+      return 0;
+    if (cycle < core_low_at + REACH)
+      return 1;
+    return 2;
+  endfunction
+
   // Stale and error accounting for what the switch presents in this cycle.
   task automatic count_event(input int g, input int gen, input int status, input bit mismatch);
-    if (gen != current_gen) begin
-      if (cycle >= open_from && cycle <= open_until)
-        expected_stale_open++;
-      else
-        expected_stale++;
+    if (reset_window() == 1) begin
+      expected_stale_open++;
+      return;
+    end
+    if (gen != current_gen || reset_window() == 2) begin
+      expected_stale++;
       return;
     end
     if (status != 0) begin
@@ -1271,9 +1328,19 @@ module volery_cce_tb;
     end
     if (mismatch) begin
       expected_error++;
-      if (g >= 0 && !share_error[chunk_share[g]])
-        share_error_open[chunk_share[g]] = 1;
+      if (g >= 0)
+        share_error[chunk_share[g]] = 1;
     end
+  endtask
+
+  // Injected messages
+  task automatic count_injected(input bit stale);
+    if (stale || reset_window() == 2)
+      expected_stale++;
+    else if (reset_window() == 1)
+      expected_stale_open++;
+    else
+      expected_error++;
   endtask
 
   task automatic observe_switch_events();
@@ -1289,14 +1356,16 @@ module volery_cce_tb;
           end
           if (rsp_hdr[i][9:8] != current_gen)
             stale_rsp_sent++;
+          if (reset_window() == 2)
+            returns_in_reset[i]++;
           if (g >= 0) begin
             chunk_returns[g]++;
             count_event(g, rsp_hdr[i][9:8], rsp_hdr[i][15:10], rsp_hdr[i][7:0] != chunk_record[g]);
           end
         end else if (current_rsp_kind[i] == 1) begin
-          expected_error++;
+          count_injected(0);
         end else if (current_rsp_kind[i] == 2) begin
-          expected_stale++;
+          count_injected(1);
         end
       end
       if (gc_valid[i]) begin
@@ -1321,9 +1390,9 @@ module volery_cce_tb;
             end
           end
         end else if (current_gc_kind[i] == 1) begin
-          expected_error++;
+          count_injected(0);
         end else if (current_gc_kind[i] == 2) begin
-          expected_stale++;
+          count_injected(1);
         end
       end
     end
@@ -1332,7 +1401,13 @@ module volery_cce_tb;
   function automatic bit gc_held(input int port, input int k);
     if (gc_pool_kind[port][k] != 0)
       return 0;
-    return gc_hold_all || chunk_gc_hold[gc_pool_chunk[port][k]];
+    return switch_hold || hold_ports[port] || gc_hold_all || chunk_gc_hold[gc_pool_chunk[port][k]];
+  endfunction
+
+  function automatic bit return_held(input int port, input int k);
+    if (return_pool_kind[port][k] != 0)
+      return 0;
+    return switch_hold || hold_ports[port];
   endfunction
 
   task automatic drive_switch();
@@ -1344,7 +1419,7 @@ module volery_cce_tb;
       next_gc_hdr[i] = 16'(random_word());
       current_gc_kind[i] = -1;
       best = -1;
-      if (!switch_hold && !full_ignore && controller_credits[i] > 0)
+      if (!full_ignore && controller_credits[i] > 0)
         for (k = 0; k < gc_pool_size[i]; k++)
           if (gc_pool_due[i][k] <= cycle + 1 && !gc_held(i, k))
             if (best < 0 || gc_pool_due[i][k] < gc_pool_due[i][best] || (gc_pool_due[i][k] == gc_pool_due[i][best] && gc_pool_order[i][k] < gc_pool_order[i][best]))
@@ -1358,8 +1433,8 @@ module volery_cce_tb;
           next_gc_hdr[i] = {6'(chunk_gc_status[g][i]), 2'(chunk_gen[g]), 8'(chunk_record[g])};
         else
           next_gc_hdr[i] = 16'(gc_pool_hdr[i][best]);
-        if (gc_pool_kind[i][best] == 0 && chunk_gc_twice[g] && i == 1)
-          gc_add(i, cycle + 21, -1, {6'd0, 2'(chunk_gen[g]), 8'(chunk_record[g])}, 1);
+        if (gc_pool_kind[i][best] == 0 && chunk_gc_twice[g] == i)
+          gc_add(i, cycle + twice_delay, -1, {6'd0, 2'(chunk_gen[g]), 8'(chunk_record[g])}, 1);
         gc_pool_size[i]--;
         gc_pool_due[i][best] = gc_pool_due[i][gc_pool_size[i]];
         gc_pool_order[i][best] = gc_pool_order[i][gc_pool_size[i]];
@@ -1376,9 +1451,9 @@ module volery_cce_tb;
       next_rsp_data[i] = random128();
       current_rsp_kind[i] = -1;
       best = -1;
-      if (!switch_hold && !full_ignore)
+      if (!full_ignore)
         for (k = 0; k < return_pool_size[i]; k++)
-          if (return_pool_due[i][k] <= cycle + 1)
+          if (return_pool_due[i][k] <= cycle + 1 && !return_held(i, k))
             if (best < 0 || return_pool_due[i][k] < return_pool_due[i][best] || (return_pool_due[i][k] == return_pool_due[i][best] && return_pool_order[i][k] < return_pool_order[i][best]))
               best = k;
       if (best >= 0) begin
@@ -1517,7 +1592,7 @@ module volery_cce_tb;
       share_cpl_seen[s] = cycle;
       if (cpl_data[7:0] != share_tag[s] || cpl_data[19:8] != share_group[s] || cpl_data[27:20] != share_count[s] - 1 || cpl_data[31:29] != 0)
         fail($sformatf("completion %h, expected tag %0h group %0h count_m1 %0d of share %0d", cpl_data, share_tag[s], share_group[s], share_count[s] - 1, s));
-      if ((!share_error_open[s] || share_error[s]) && cpl_data[28] != share_error[s])
+      if (cpl_data[28] != share_error[s])
         fail($sformatf("completion of share %0d has error bit %0d, expected %0d", s, cpl_data[28], share_error[s]));
       if (share_acks[s] != 4 * share_count[s])
         fail($sformatf("completion of share %0d offered with %0d of its %0d writes acknowledged", s, share_acks[s], 4 * share_count[s]));
@@ -1898,18 +1973,24 @@ module volery_cce_tb;
     tag_entries = params[15:8];
     if (load_tags < 32 || load_tags > 96 || tag_entries != load_tags + 4)
       fail($sformatf("PARAMS reads %h: LOAD_TAGS %0d and %0d tag entries", params, load_tags, tag_entries));
+    if (params != 32'h0000_6460)
+      fail($sformatf("PARAMS reads %h, the block is specified with LOAD_TAGS 96 and 100 tag entries", params));
     if (tag_entries < 1)
-      tag_entries = 68;
+      tag_entries = 100;
     enable_intake();
   endtask
 
   task automatic poll_status(input int gap);
     bit [31:0] status;
     int        oldest;
+    longint    asked;
     while (poll_on) begin
       oldest = (cpl_head != cpl_tail) ? cpl_queue[cpl_head] : -1;
       records_seen_min = records_seen;
+      asked = cycle;
       reg_read(REG_STATUS, status);
+      if (figure_from >= 0 && asked >= figure_from && cycle <= figure_to && status[29:25] != 5'h1F)
+        fail($sformatf("STATUS reads %h during sustained traffic, not every partition clock runs", status));
       if (status[12:8] > 16 || status[24:16] > 256)
         fail($sformatf("STATUS reads %h: more than 16 descriptors or 256 records", status));
       if (core_low_at < 0 && open_until < cycle && status[2])
@@ -1944,7 +2025,7 @@ module volery_cce_tb;
       if (controller_credits[i] != GC_CREDITS)
         fail($sformatf("port %0d link controller holds %0d of its %0d group-complete credits", i, controller_credits[i], GC_CREDITS));
     end
-    expect_reg(REG_STATUS, {7'd0, 9'd0, 3'd0, 5'd0, 4'd0, 1'b0, 1'b0, 1'b0, 1'b0}, 32'h01FF_1F0E, "STATUS at the end");
+    expect_reg(REG_STATUS, {2'd0, 5'd0, 9'd0, 3'd0, 5'd0, 4'd0, 1'b0, 1'b0, 1'b0, 1'b0}, 32'h3FFF_1F0E, "STATUS at the end");
     expect_reg(REG_GENERATION, current_gen, 32'h3, "GENERATION");
     expect_reg(REG_DESC_COUNT, expected_desc_count, 32'hFFFF_FFFF, "DESC_COUNT");
     expect_reg(REG_CPL_COUNT, expected_cpl_count, 32'hFFFF_FFFF, "CPL_COUNT");
@@ -2051,7 +2132,7 @@ module volery_cce_tb;
     expect_reg(REG_GENERATION, 0, 32'hFFFF_FFFF, "GENERATION");
     expect_reg(REG_DESC_COUNT, 0, 32'hFFFF_FFFF, "DESC_COUNT");
     expect_reg(REG_STALE_COUNT, 0, 32'hFFFF_FFFF, "STALE_COUNT");
-    expect_reg(REG_PARAMS, {16'd0, 8'(load_tags + 4), 8'(load_tags)}, 32'hFFFF_FFFF, "PARAMS");
+    expect_reg(REG_PARAMS, 32'h0000_6460, 32'hFFFF_FFFF, "PARAMS");
     axi_access(1, REG_CTRL, 32'h0, 4'b1110, 1, data, resp, done_cycle);
     expect_reg(REG_CTRL, 1, 32'hFFFF_FFFF, "CTRL after a write without byte lane 0");
     axi_access(1, REG_CTRL, 32'hFFFF_FFFE, 4'hF, 2, data, resp, done_cycle);
@@ -2084,6 +2165,8 @@ module volery_cce_tb;
       reg_read(REG_STATUS, status);
       if (status[3:0] != 4'b0001 || status[12:8] != 0 || status[24:16] != 0)
         fail($sformatf("STATUS reads %h in an idle, enabled block", status));
+      if (status[29:25] != 0)
+        fail($sformatf("STATUS reads %h in an idle block, a partition clock still runs", status));
       wait_cycles(10);
     end
     $display("FIGURE idle_from_ns %0.1f", figure_start_ns);
@@ -2095,17 +2178,31 @@ module volery_cce_tb;
     int        s [8];
     bit [31:0] status;
     longint    limit;
+    int        ahead;
+    credit_initial[CREDIT_READ] = 64;
+    credit_initial[CREDIT_WRITE] = 64;
     bring_up();
-    rd_latency = 40;
-    wr_latency = 30;
+    rd_latency = 80;
+    wr_latency = 60;
     for (int k = 0; k < 4; k++)
       s[k] = add_share(64, 1 + k);
     limit = cycle + 3000;
-    while (!(lines_written >= 24 && read_queue_tail - read_queue_head >= 4 && ack_queue_tail - ack_queue_head >= 4 && outstanding[0] > 0 && gc_pool_size[0] > 0) && cycle < limit)
+    while (!(lines_written >= 24 && read_queue_tail - read_queue_head >= 40 && ack_queue_tail - ack_queue_head >= 4 && outstanding[0] > 0 && outstanding[1] > 0 && gc_pool_size[0] > 0) && cycle < limit)
       wait_cycles(1);
     desc_pause = 1;
     switch_hold = 1;
     wait_cycles(2);
+
+    // stale messages of the next generation
+    ahead = (current_gen + 1) % 4;
+    for (int k = 0; k < 12; k++)
+      for (int i = 0; i < 4; i++) begin
+        rsp_add(i, cycle + k, -1, 7'(random_word()), {6'(random_word()), 2'(ahead), 8'(random_word())}, random128(), 2);
+        if (k % 2 == 0)
+          gc_add(i, cycle + k, -1, {6'(random_word()), 2'(ahead), 8'(random_word())}, 2);
+      end
+
+    // held traffic of ports 0 and 1 in the reset
     fork
       core_reset(20);
       begin
@@ -2113,7 +2210,14 @@ module volery_cce_tb;
         reg_read(REG_STATUS, status);
         if (!status[2])
           fail($sformatf("STATUS reads %h during the core reset, CORE_RESET clear", status));
+        if (status[29:25] != 5'h1F)
+          fail($sformatf("STATUS reads %h during the core reset, not every partition clock runs", status));
         expect_reg(REG_GENERATION, 1, 32'hFFFF_FFFF, "GENERATION during the core reset");
+      end
+      begin
+        wait_cycles(12);
+        hold_ports = 4'b1100;
+        switch_hold = 0;
       end
     join
     s[4] = add_share(32, 5);
@@ -2125,13 +2229,19 @@ module volery_cce_tb;
       fail($sformatf("STATUS reads %h after the core reset with NoC traffic owed until cycle %0d, DRAINING clear", status, drain_end));
     wait_cycles(12);
     switch_hold = 0;
+    hold_ports = 0;
     if (owed_reads_at_reset == 0 || owed_writes_at_reset == 0)
       fail($sformatf("the core reset found %0d reads and %0d writes owed, the run needs both", owed_reads_at_reset, owed_writes_at_reset));
+    if (owed_reads_at_reset < 32)
+      fail($sformatf("the core reset found %0d reads owed, the run needs at least 32", owed_reads_at_reset));
+    if (returns_in_reset[0] == 0 || returns_in_reset[1] == 0)
+      fail($sformatf("%0d and %0d load returns reached ports 0 and 1 during the core reset, the run needs both", returns_in_reset[0], returns_in_reset[1]));
     wait_done("the shares after the core reset", 6000);
     if (stale_gc_sent == 0 || stale_rsp_sent == 0)
       fail($sformatf("%0d stale group-completes and %0d stale returns reached the block, the run needs both", stale_gc_sent, stale_rsp_sent));
     for (int k = 0; k < 6; k++)
       $display("share %0d: state %0d", s[k], share_state[s[k]]);
+    $display("owed at the reset: %0d reads, %0d writes; returns during the reset on ports 0 and 1: %0d, %0d", owed_reads_at_reset, owed_writes_at_reset, returns_in_reset[0], returns_in_reset[1]);
     finish_run(1);
   endtask
 
@@ -2191,9 +2301,19 @@ module volery_cce_tb;
     int        s [8];
     longint    limit;
     longint    done_cycle;
+    bit [31:0] status;
+    int        sent;
     bring_up();
     wait_cycles(20);
-    core_reset(20);
+    fork
+      core_reset(20);
+      begin
+        wait_cycles(10);
+        reg_read(REG_STATUS, status);
+        if (!status[2] || status[29:25] != 5'h1F)
+          fail($sformatf("STATUS reads %h during a core reset of the idle block, expected CORE_RESET and every partition clock running", status));
+      end
+    join
     s[5] = add_share(4, 6);
     share_offer_from[s[5]] = cycle + 1;
     wait_share_state(s[5], 2, 1000);
@@ -2206,6 +2326,14 @@ module volery_cce_tb;
     desc_pause = 1;
     while (desc_valid)
       wait_cycles(1);
+
+    // no link credits after the full reset
+    for (int i = 0; i < 4; i++) begin
+      credit_initial[CREDIT_STORE + i] = 0;
+      credit_initial[CREDIT_LOAD + i] = 0;
+      credit_mode[CREDIT_STORE + i] = 1;
+      credit_mode[CREDIT_LOAD + i] = 1;
+    end
     full_reset(20);
     s[3] = add_share(48, 4);
     share_offer_from[s[3]] = cycle + 1;
@@ -2224,6 +2352,46 @@ module volery_cce_tb;
     wait_share_state(s[3], 1, 100);
     if (share_accepted[s[3]] > done_cycle + 5)
       fail($sformatf("the waiting descriptor was taken %0d cycles after the CTRL.ENABLE write response", share_accepted[s[3]] - done_cycle));
+
+    // store credits one by one
+    limit = cycle + 2000;
+    while (read_chunk - share_first[s[3]] < 8 && cycle < limit)
+      wait_cycles(1);
+    wait_cycles(100);
+    for (int i = 0; i < 4; i++)
+      if (store_chunk[i] != share_first[s[3]] || store_beat[i] != 0)
+        fail($sformatf("port %0d sent store beats after the full reset before any store credit was granted", i));
+    for (int i = 0; i < 4; i++)
+      credit_grant[CREDIT_STORE + i] = 5;
+    wait_cycles(60);
+    for (int i = 0; i < 4; i++) begin
+      sent = (store_chunk[i] - share_first[s[3]]) * 4 + store_beat[i];
+      if (sent != 5)
+        fail($sformatf("port %0d sent %0d store beats on the 5 store credits granted after the full reset", i, sent));
+    end
+    for (int i = 0; i < 4; i++) begin
+      credit_mode[CREDIT_STORE + i] = 0;
+      credit_grant[CREDIT_STORE + i] = 59;
+    end
+
+    // load credits one by one
+    limit = cycle + 2000;
+    while (chunk_gc_mask[share_first[s[3]]] != 15 && cycle < limit)
+      wait_cycles(1);
+    wait_cycles(100);
+    for (int i = 0; i < 4; i++)
+      if (loads_sent[i] != 0)
+        fail($sformatf("port %0d sent %0d load requests after the full reset before any load credit was granted", i, loads_sent[i]));
+    for (int i = 0; i < 4; i++)
+      credit_grant[CREDIT_LOAD + i] = 3;
+    wait_cycles(60);
+    for (int i = 0; i < 4; i++)
+      if (loads_sent[i] != 3)
+        fail($sformatf("port %0d sent %0d load requests on the 3 load credits granted after the full reset", i, loads_sent[i]));
+    for (int i = 0; i < 4; i++) begin
+      credit_mode[CREDIT_LOAD + i] = 0;
+      credit_grant[CREDIT_LOAD + i] = 61;
+    end
     s[4] = add_share(32, 5);
     finish_run(1);
   endtask
@@ -2297,7 +2465,7 @@ module volery_cce_tb;
     end
     for (int i = 0; i < 4; i++)
       credit_mode[CREDIT_STORE + i] = 0;
-    finish_run(0);
+    finish_run(1);
   endtask
 
   task automatic run_full_tables();
@@ -2347,12 +2515,14 @@ module volery_cce_tb;
       fail($sformatf("STATUS reads %h, expected 3 descriptors in the sequencer", status));
 
     ld_delay = 200;
+    ld_shuffle = 40;
     gc_hold_all = 0;
     wait_cycles(240);
     for (int i = 0; i < 4; i++)
       if (max_outstanding[i] < load_tags)
         fail($sformatf("port %0d had at most %0d loads outstanding at a 200-cycle round trip, expected %0d", i, max_outstanding[i], load_tags));
     ld_delay = 40;
+    ld_shuffle = 0;
     credit_mode[CREDIT_WRITE] = 1;
     wait_cycles(300);
     limit = cycle + 2000;
@@ -2429,14 +2599,22 @@ module volery_cce_tb;
 
   task automatic run_load_rate();
     real full;
+    real beyond;
     real slow;
     real low;
     real high;
     bring_up();
     load_rate_part(1, load_tags, full);
+    load_rate_part(3, 120, beyond);
     load_rate_part(2, load_tags * 3 / 2, slow);
-    if (full < 0.98)
+    if (full < 0.995)
       fail($sformatf("load rate %0.3f at a round trip of LOAD_TAGS cycles, expected full rate", full));
+
+    // beyond LOAD_TAGS cycles
+    low = real'(load_tags) / 120.0 - 0.01;
+    high = real'(tag_entries) / 120.0 + 0.01;
+    if (beyond < low || beyond > high)
+      fail($sformatf("load rate %0.3f at a round trip of 120 cycles, expected %0.3f to %0.3f", beyond, low, high));
     low = real'(load_tags) / real'(load_tags * 3 / 2) - 0.05;
     high = real'(tag_entries) / real'(load_tags * 3 / 2) + 0.05;
     if (slow < low || slow > high)
@@ -2445,6 +2623,9 @@ module volery_cce_tb;
   endtask
 
   task automatic run_noc_credit();
+    int     a;
+    bit     full;
+    longint limit;
     credit_initial[CREDIT_READ] = 64;
     credit_initial[CREDIT_WRITE] = 64;
     bring_up();
@@ -2454,17 +2635,72 @@ module volery_cce_tb;
     burst_gap = 70;
     for (int k = 0; k < 4; k++)
       void'(add_share(48, 1 + k));
+    wait_done("the shares under bursty NoC credits", 6000);
+
+    // write window
+    // Skewed returns mix the beats of different chunks in the write order.
+    credit_mode[CREDIT_READ] = 0;
+    credit_mode[CREDIT_WRITE] = 0;
+    wr_latency = 48;
+    ld_lag = 40;
+    ld_shuffle = 8;
+    void'(add_share(64, 5));
+    void'(add_share(64, 6));
+    wait_done("the shares with slow write acknowledgements", 6000);
+    if (writes_out_max != 32)
+      fail($sformatf("at most %0d NoC writes waited for acknowledgement, the run needs the 32 writes in flight", writes_out_max));
+
+    // outbound staging full
+    // With all ports stopped only the port furthest behind fills. Slots are taken four at a time, so a full slice
+    // has at most three free.
+    wr_latency = 8;
+    ld_lag = 0;
+    ld_shuffle = 0;
+    a = add_share(256, 7);
+    void'(add_share(256, 8));
+    wait_share_state(a, 1, 300);
+    limit = cycle + 2000;
+    while (chunk_first_store[share_first[a]] < 0 && cycle < limit)
+      wait_cycles(1);
+    for (int p = 0; p <= 4; p++) begin
+      for (int i = 0; i < 4; i++)
+        if (p == 4 || i == p)
+          credit_mode[CREDIT_STORE + i] = 1;
+      limit = cycle + 800;
+      full = 0;
+      while (!full && cycle < limit) begin
+        wait_cycles(1);
+        for (int i = 0; i < 4; i++)
+          if ((p == 4 || i == p) && staged(i) >= 125)
+            full = 1;
+      end
+      wait_cycles(30);
+      if (!full)
+        fail($sformatf("lines staged %0d %0d %0d %0d with store credits withheld, expected the 128 outbound slots of a port full", staged(0), staged(1), staged(2), staged(3)));
+      for (int i = 0; i < 4; i++)
+        credit_mode[CREDIT_STORE + i] = 0;
+      wait_cycles(100);
+    end
+    $display("writes in flight at most %0d, lines staged at most %0d %0d %0d %0d", writes_out_max, staged_max[0], staged_max[1], staged_max[2], staged_max[3]);
     finish_run(1);
   endtask
 
   task automatic run_gc_order();
+    bit     toggling;
+    bit     done;
+    int     w;
+    int     first;
+    int     waiting;
+    longint limit;
     bring_up();
     gc_slow_port = 2;
     gc_slow_max = 160;
     gc_shuffle = 40;
     ld_shuffle = 24;
+    ld_lag = 60;
     for (int k = 0; k < 3; k++)
       void'(add_share(64, 1 + k));
+    toggling = 1;
     fork
       begin
         wait_cycles(200);
@@ -2474,21 +2710,79 @@ module volery_cce_tb;
           credit_mode[CREDIT_WRITE] = 0;
           wait_cycles(100);
         end
+        toggling = 0;
       end
     join_none
     wait_done("the reordered shares", 8000);
     credit_mode[CREDIT_WRITE] = 0;
+    while (toggling)
+      wait_cycles(1);
     $display("chunks ready ahead of an older one: %0d, inbound staging shared by records 32 apart: %0d times", ready_out_of_order, alias_seen);
     if (ready_out_of_order < 16 || alias_seen == 0)
       fail($sformatf("the run reordered %0d chunks and held records 32 apart together %0d times, it needs both", ready_out_of_order, alias_seen));
+
+    // ring wrap
+    // After 255 records the next share starts at record 255. Its first chunk is held back, so the ring head stays
+    // there while records 0 to 254 are picked from below it.
+    gc_slow_port = -1;
+    gc_shuffle = 0;
+    ld_shuffle = 0;
+    ld_lag = 0;
+    void'(add_share(63, 4));
+    wait_done("the share that moves the ring head", 3000);
+    for (int pass = 0; pass < 2; pass++) begin
+      w = add_share(256, 5 + pass);
+      wait_share_state(w, 1, 300);
+      first = share_first[w];
+      chunk_gc_hold[first] = 1;
+      if (pass == 1)
+        for (int i = 0; i < 4; i++)
+          credit_mode[CREDIT_LOAD + i] = 1;
+      limit = cycle + 4000;
+      done = 0;
+      while (!done && cycle < limit) begin
+        wait_cycles(1);
+        done = 1;
+        for (int g = first + 1; g < first + 256; g++)
+          if ((pass == 0 && chunk_loads[g] != 16) || (pass == 1 && chunk_gc_mask[g] != 15))
+            done = 0;
+      end
+      if (chunk_record[first] != 255 || chunk_record[first + 1] != 0)
+        fail($sformatf("the share meant to wrap the ring starts at records %0d and %0d", chunk_record[first], chunk_record[first + 1]));
+      if (pass == 1) begin
+        waiting = ready_size;
+        if (waiting < 200)
+          fail($sformatf("only %0d chunks ready behind the stopped load credits, the run needs at least 200", waiting));
+        wait_cycles(20);
+        for (int i = 0; i < 4; i++)
+          credit_mode[CREDIT_LOAD + i] = 0;
+        limit = cycle + 3000;
+        done = 0;
+        while (!done && cycle < limit) begin
+          wait_cycles(1);
+          done = 1;
+          for (int g = first + 1; g < first + 256; g++)
+            if (chunk_loads[g] != 16)
+              done = 0;
+        end
+        $display("ring wrap: %0d chunks ready at once, loaded oldest first", waiting);
+      end
+      if (!done)
+        fail($sformatf("the chunks behind the held record 255 were not all loaded in pass %0d", pass));
+      chunk_gc_hold[first] = 0;
+      wait_done("the share across the ring wrap", 4000);
+    end
     finish_run(1);
   endtask
 
   task automatic run_errors();
-    int a;
-    int b;
-    int c;
-    int d;
+    int     a;
+    int     b;
+    int     c;
+    int     d;
+    int     base;
+    int     round_share [16];
+    longint limit;
     bring_up();
     a = add_share(16, 1);
     b = add_share(16, 2);
@@ -2526,6 +2820,55 @@ module volery_cce_tb;
     wait_cycles(80);
     expect_reg(REG_STALE_COUNT, 2 + 4 * GC_CREDITS, 32'hFFFF_FFFF, "STALE_COUNT after a burst of stale group-completes");
     d = add_share(8, 4);
+    wait_done("the share after the injected messages", 2000);
+
+    // a duplicate for every record
+    twice_all = 1;
+    twice_delay = 6;
+    void'(add_share(256, 5));
+    wait_done("the share with duplicate group-completes", 6000);
+    twice_all = 0;
+    expect_reg(REG_ERROR_COUNT, expected_error, 32'hFFFF_FFFF, "ERROR_COUNT after a duplicate group-complete for every record");
+
+    // failed returns in every inbound slot
+    // With the NoC write credits spent, the 32 chunks take slots 0 to 31 in age order and wait there.
+    for (int round = 0; round < 2; round++) begin
+      while (credit_head[CREDIT_WRITE] != credit_tail[CREDIT_WRITE])
+        wait_cycles(1);
+      credit_mode[CREDIT_WRITE] = 1;
+      void'(add_share(8, 6));
+      wait_done("the share that spends the NoC write credits", 2000);
+      if (credit_held[CREDIT_WRITE] != 0)
+        fail($sformatf("the block still holds %0d NoC write credits", credit_held[CREDIT_WRITE]));
+      base = next_global;
+      for (int j = 0; j < 16; j++) begin
+        round_share[j] = add_share(2, 7 + j % 4);
+        rsp_status_injected[(base + 2 * j + round) * 16 + ((j + 2 * round) % 4) * 4 + (j / 4)] = 6'(j + 1);
+      end
+      limit = cycle + 3000;
+      while (slots_used < 32 && cycle < limit)
+        wait_cycles(1);
+      if (slots_used != 32)
+        fail($sformatf("%0d chunks wait in inbound staging, the run needs all 32 slots", slots_used));
+      credit_mode[CREDIT_WRITE] = 0;
+      wait_done("the shares with failed returns", 3000);
+      for (int j = 0; j < 16; j++)
+        if (!share_error[round_share[j]])
+          fail($sformatf("the failed return of share %0d was never presented", round_share[j]));
+    end
+
+    // failed group-completes on every port
+    base = next_global;
+    for (int j = 0; j < 10; j++) begin
+      round_share[j] = add_share(2, 11);
+      if (j % 2 == 0 && j < 8)
+        chunk_gc_status[base + 2 * j + (j / 2) % 2][j / 2] = 6'(8 * j + 3);
+    end
+    rsp_record_injected[(base + 17) * 16 + 2 * 4 + 1] = 8'h3C;
+    wait_done("the shares with failed group-completes", 3000);
+    for (int j = 0; j < 10; j++)
+      if (share_error[round_share[j]] != (j % 2 == 0))
+        fail($sformatf("share %0d did not get the error planned for it", round_share[j]));
     finish_run(1);
   endtask
 

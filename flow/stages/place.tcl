@@ -21,6 +21,9 @@ detailed_placement
 check_placement -verbose
 optimize_mirroring
 
+# Repair's buffers join the supplies here, or they would stand unpowered.
+global_connect
+
 # REPORTS
 estimate_parasitics -placement
 report_stage place

@@ -40,12 +40,14 @@ puts "scan: $swapped flip-flops swapped for scan flip-flops"
 
 # CLOCK GATE TEST ENABLES
 # A gate's test enable tied low by synthesis is moved to scan_en, and a tie cell left without loads goes.
+# A gate whose test enable the RTL drives from a port (the control clock gate, on scan_mode) keeps it.
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set enable [$inst findITerm SE]
     set old [$enable getNet]
     if {$old eq $scan_enable} { incr gates; continue }
+    if {$old ne "NULL" && [llength [$old getBTerms]] > 0} continue
     if {$old ne "NULL"} { $enable disconnect }
     $enable connect $scan_enable
     incr gates

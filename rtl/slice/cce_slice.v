@@ -1,6 +1,6 @@
 // Port slice partition: one link port's stores, loads, returns and group-completes.
 module cce_slice #(
-  parameter LOAD_TAGS = 64             // 32 to 96
+  parameter LOAD_TAGS = 96             // 32 to 96
 ) (
   input  wire         clk,
   input  wire         clk_en,

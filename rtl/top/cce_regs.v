@@ -28,6 +28,7 @@ module cce_regs (
   input  wire        draining,
   input  wire [4:0]  st_descs,
   input  wire [8:0]  st_records,
+  input  wire [4:0]  clocks_on,
   input  wire [1:0]  gen,
   input  wire [31:0] desc_count,
   input  wire [31:0] cpl_count,
@@ -40,7 +41,7 @@ module cce_regs (
   localparam [1:0] SLVERR = 2'b10;
 
   // These must match the slice's default LOAD_TAGS and its tag table of LOAD_TAGS + 4 entries.
-  localparam [7:0] LOAD_TAGS = 8'd64;
+  localparam [7:0] LOAD_TAGS = 8'd96;
   localparam [7:0] TAG_ENTRIES = LOAD_TAGS + 8'd4;
 
   reg        aw_held;
@@ -135,7 +136,7 @@ module cce_regs (
         case (ar_index)
           4'd0: axil_rdata <= 32'h5643_4345;
           4'd1: axil_rdata <= {31'd0, enable};
-          4'd2: axil_rdata <= {7'd0, st_records, 3'd0, st_descs, 4'd0, draining, core_reset, busy, desc_ready};
+          4'd2: axil_rdata <= {2'd0, clocks_on, st_records, 3'd0, st_descs, 4'd0, draining, core_reset, busy, desc_ready};
           4'd3: axil_rdata <= {30'd0, gen};
           4'd4: axil_rdata <= desc_count;
           4'd5: axil_rdata <= cpl_count;

@@ -43,6 +43,7 @@ run_case ram_turned_outward "orientation" CHECK_EDIT=$cases/ram_turned_outward.t
 run_case link_pin_south "pin sides" CHECK_EDIT=$cases/link_pin_south.tcl
 run_case chain_cut "scan" CHECK_EDIT=$cases/chain_cut.tcl
 run_case keepout_removed "keep-outs" CHECK_EDIT=$cases/keepout_removed.tcl
+run_case supply_cut "supplies" CHECK_EDIT=$cases/supply_cut.tcl
 
 # DAMAGED SETTINGS
 run_case slice_routes_m7 "routing layers" CHECK_SETTINGS=$cases/slice_routes_m7.tcl
