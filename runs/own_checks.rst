@@ -1,0 +1,99 @@
+Scan shift and four-state simulations
+=====================================
+
+The sign-off command neither traces scan chains nor runs a four-state simulation, so we keep two short
+simulations of our own. ``make check-scan-<level>`` shifts a pattern through every chain of a placed level,
+``make check-four-state`` runs the RTL top level through reset in Icarus, and ``make check-own-cases`` runs the
+bad inputs kept in ``tests/cases/scan_shift`` and ``tests/cases/four_state`` and passes only if each of them
+makes its check fail. Netlists, models and logs go under ``build/checks`` (``CHECKS_DIR``).
+
+Scan shift
+----------
+
+The netlist is written from each level's ``placed.odb`` by OpenROAD. Each chain is traced back from its
+``scan_out`` pin to the driver of every net, through buffers and inverters, the D input of a lockup latch, the
+SI input of a scan flop and, at the top, a partition's chain, until it meets a scan input. The trace gives the
+chain's length and inversion, and it fails on an open or undriven pin, on any other cell, on a chain that starts
+at another chain's input, and on a scan flop that lies on no chain.
+
+The gate netlist is then simulated in Verilator with cell models that Yosys reads from the typical Liberty of
+every flavour. Yosys leaves out the clock gates, so the check writes their model from the Liberty's clock-gating
+attributes. ``scan_en`` and ``scan_mode`` are high, and every other input is low, so each partition's
+``clk_en`` is low and its entry gate is opened by its test enable alone. A random pattern enters every
+``scan_in`` on the falling edge, from flops that start at random values. ``scan_out[k]`` must equal the bit sent
+``length`` cycles earlier, inverted when the chain inverts, over at least 300 cycles past the chain's length.
+
+At the top, each partition is a shift register for each chain, of the length and inversion traced on the
+partition's own placed netlist, and the top's own four chains are simulated at gate level.
+
+=============== ======== ============================== ========== ======= ========== ==================
+level           chains   flops a chain                  inverted   lockups scan flops run time
+=============== ======== ============================== ========== ======= ========== ==================
+``cce_slice``   0 to 3   901                            all        0       3,604      29 s (25 s build)
+``cce_seq``     0 to 3   2,168, 2,169, 2,169, 2,169     1 to 3     0       8,675      70 s (63 s build)
+``volery_cce``  20 to 23 1,183                          all        2       4,732      40 s (33 s build)
+=============== ======== ============================== ========== ======= ========== ==================
+
+At the top, chains 0 to 15 pass the four slices (901 flops each) and chains 16 to 19 the sequencer, with up to 6
+buffers of the top's own on each. Both lockup latches are on chain 23, at its two changes of clock domain, one
+behind a flop on the gated core clock and one behind a flop on ``clk_ctrl``. Every chain at every level shifted
+its pattern with no wrong bit::
+
+    chain length inverted lockups buffers compared  result
+       19   2169        1       0       2      300  ok
+       20   1183        1       0       1     1286  ok
+       23   1183        1       2       7     1286  ok
+    scan_shift volery_cce: 24 chains, 4732 scan flops of the level's own, trace and models 7 s, build 33 s, shift 0.0 s for 2469 cycles
+    scan_shift volery_cce: PASS
+
+Run times are on 3 threads. Verilator's build is most of each run, and the shift itself takes under 0.1 s.
+
+Four-state reset
+----------------
+
+Icarus runs the RTL top level with the SRAM model and the clock gate's cell model. Both resets are held low
+for 20 cycles with every input at a known value (valids low, the master's readies high, everything else low),
+then released for 50 cycles. Outputs are sampled on the falling edge of ``clk``. From the last cycle of reset
+on, no bit of a control output may be unknown or floating. The control outputs are every ``valid``, ``ready``
+and ``credit``, the AXI4-Lite handshakes and responses, ``ctrl_phase`` and ``scan_out``, 25 ports and 50 bits.
+The headers, addresses and data beside them may stay unknown while their valid is low.
+
+Every control output was known from cycle 4 on, the last being ``lnk0_st_valid``. The data outputs still
+unknown in the last cycle are ``cpl_data``, 42 bits each of ``noc_rd_addr`` and ``noc_wr_addr``,
+``noc_wr_data``, 36 bits of each link header, each link's ``st_data`` and ``axil_rdata``. The run takes 4 s.
+
+Bad inputs
+----------
+
+================================ ============ ============================================= =====================
+case                             check        bad input                                     failure seen
+================================ ============ ============================================= =====================
+``chain_cut``                    scan shift   one scan flop's SI left open in the slice     trace: chain 3 open
+``enable_tied_low``              scan shift   one scan flop's SE on a tie-low cell          140 bits wrong
+``entry_gate_closed``            scan shift   the slice's entry gate test enable tied low   143 to 160 bits wrong
+                                                                                            on every chain
+``partition_inputs_swapped``     scan shift   slice 1's ``scan_in[0]`` and ``[1]`` swapped  trace: chain 4 from
+                                                                                            ``scan_in[5]``
+``missing_database``             scan shift   no placed database                            cannot run
+``completion_count_unreset``     four-state   completion queue count without reset          ``cpl_valid`` unknown
+``divider_phase_unreset``        four-state   divider phase without reset                   ``ctrl_phase`` unknown
+``missing_patch``                four-state   no patch file                                 cannot run
+================================ ============ ============================================= =====================
+
+The two RTL faults are patches applied to a copy of ``rtl/``. All eight cases failed as they should, in 75 s.
+
+What the checks leave out
+-------------------------
+
+- The scan simulation has no delays and two states. It proves the order, length and inversion of each chain,
+  not shift timing, so a missing lockup latch or a hold miss in shift would pass. An unknown value on a scan
+  path is seen only as a wrong bit.
+- Capture (``scan_en`` low) is not simulated, and the SRAMs take no part.
+- ``scan_mode`` drives nothing in the placed top. The scan stage moved the control clock gate's test enable from
+  ``scan_mode`` to ``scan_en``, so holding ``scan_mode`` high changes nothing in shift, and in capture the
+  control domain would see the divided clock. The check does not catch this, because in shift ``scan_en`` opens
+  that gate as well.
+- The checks read the placed databases, before the clock tree, hold repair and routing. They must be run again on
+  the routed netlists, which has not been done.
+- The four-state run covers the RTL alone, with idle inputs and both resets together. Each reset alone and
+  resets in mid-traffic are left to the testbench.
