@@ -229,7 +229,9 @@ outstanding at that port; a load return whose record field differs from its tag'
 are discarded. A return with a mismatched record is still used, since the tag decides where its data goes.
 `STALE_COUNT` adds one for each group-complete or load return whose generation is not the current one, and for
 each that arrives while the core logic is in reset. Such a message is discarded and is never also counted in
-`ERROR_COUNT`. A counter may add several events in one cycle and misses none. `STATUS.BUSY` is high while the block holds
+`ERROR_COUNT`. A counter may add several events in one cycle and misses none. `STATUS[29:25]` follows the top's clock enable of each partition, which is high during any reset, while the
+partition holds work, and for 8 cycles after the top last sent it anything, so every bit is low once the block
+has been idle for a few cycles. `STATUS.BUSY` is high while the block holds
 a descriptor, from at most 2 cycles after it is accepted until its completion is taken.
 
 Resets

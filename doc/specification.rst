@@ -191,7 +191,10 @@ Load tags
    because it is the parameter that moves the slice's size most. The first synthesis put the slice at about
    9,000 cells against its estimate of 22,000, and no accepted value comes near the estimate (about 44 cells a
    tag), so `LOAD_TAGS` is set to 96, the value nearest it. Full rate then holds for round trips up to 96 cycles
-   at the port. The 7-bit tag covers the 100 entries.
+   at the port. The 7-bit tag covers the 100 entries. Beyond 96 cycles the rate falls a little below
+   `LOAD_TAGS` over the round trip, because a chunk's inbound slot is taken at the pick and waits in the slice's
+   load command queue while tags are short, so the 32 slots bind first (0.625 of full rate at 144 cycles in the
+   bench's load_rate run, against 0.667 for the tags alone).
 
 Inbound chunk slots
    A chunk slot is held from its pick to its fourth NoC write. That is the load round trip at the port plus about
