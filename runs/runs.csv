@@ -5,3 +5,6 @@ synth-1,volery_cce,synth,66b5611,182.0,0.0,,,,12000,2011.5,the top's own cells w
 place-1,cce_slice,place,66b5611,97.3,0.0,-12.2,,,9844,1836.0,die 45.74 x 132.84 um; utilization 52.8%; ideal clocks; hold not yet repaired
 place-1,cce_seq,place,66b5611,75.1,0.0,-9.3,,,39392,5858.0,die 97.25 x 132.84 um; utilization 52.5%; ideal clocks; hold not yet repaired
 place-1,volery_cce,place,66b5611,3.5,0.0,-9.3,,,17664,2546.0,die 338.31 x 157.41 um; partitions as placement-stage views with zero insertion (estimate); worst path ends on a scan lockup latch
+synth-2,cce_slice,synth,84ebacd,,,,,,10243,1785.9,LOAD_TAGS 96; 9.0% SLVT; ideal clocks and no wires; area without SRAMs
+place-2,cce_slice,place,84ebacd,114.5,0.0,-13.3,,,11405,2125.0,LOAD_TAGS 96; utilization 53.0%; repair buffers now on the supplies; ideal clocks; hold not yet repaired
+place-2,volery_cce,place,84ebacd,10.3,0.0,-9.4,,,17723,2549.0,on the slice's LOAD_TAGS 96 placement views (zero insertion, estimate)

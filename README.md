@@ -18,31 +18,32 @@ Figures come from the run named in each row. "Open" means the run that measures 
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| store throughput | at least 64 B a cycle | 64.00 B a cycle | bench `workload`, signoff bench at 1fdab6e |
-| load throughput | at least 64 B a cycle | 64.00 B a cycle | bench `workload`, signoff bench at 1fdab6e |
-| 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | bench `workload`, signoff bench at 1fdab6e |
-| group-complete to first load request | at most 16 cycles | 13 cycles | bench `workload`, signoff bench at 1fdab6e |
-| setup at SS, placed, ideal clocks | WNS no worse than -45 ps | slice +97.3, sequencer +75.1, top +3.5 ps | `place-1`, runs/placement.rst, 66b5611 |
+| store throughput | at least 64 B a cycle | 64.00 B a cycle | bench `workload`, signoff bench at 84ebacd |
+| load throughput | at least 64 B a cycle | 64.00 B a cycle | bench `workload`, signoff bench at 84ebacd |
+| 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | bench `workload`, signoff bench at 84ebacd |
+| group-complete to first load request | at most 16 cycles | 13 cycles | bench `workload`, signoff bench at 84ebacd |
+| setup at SS, placed, ideal clocks | WNS no worse than -45 ps | slice +114.5, sequencer +75.1, top +10.3 ps | `place-2` (slice, top) at 84ebacd, `place-1` (sequencer) at 66b5611, runs/runs.csv |
 | setup and hold, flat, extracted, both modes and corners | no violation | open | |
 | core insertion, root to any clock pin | at most 595 ps | open | |
 | control insertion | at most 714 ps | open | |
 | core skew across both levels | at most 100 ps | open | |
 | hold buffers | under 10% of standard-cell area | open | |
 | idle power against full load | at most 15% | open | |
-| SLVT share of cells | at most 32% | 8.1% slice, 7.9% sequencer, 5.7% top (synthesis) | `synth-1`, runs/synthesis.rst, 66b5611 |
-| utilization at the start | 53% per partition | 52.8% slice, 52.5% sequencer | `place-1`, 66b5611 |
+| SLVT share of cells | at most 32% | 9.0% slice, 7.9% sequencer, 5.7% top (synthesis) | `synth-2` (slice) at 84ebacd, `synth-1` at 66b5611 |
+| utilization at the start | 53% per partition | 53.0% slice, 52.5% sequencer | `place-2` at 84ebacd, `place-1` at 66b5611 |
 | channels between partitions | at most 12 um | 10 um | `place-1`, 66b5611 |
 | static IR drop | 1.5% per level, 3% per rail | open | |
-| size against the estimate of 118,000 cells | estimate | 86,141 synthesized (slice 8,832 x 4, sequencer 38,813, top 12,000) | `synth-1`, 66b5611 |
-| mutants | 26 of 30, 14 of 20 in control | slice 25 of 30, sequencer 22 of 30 at 1fdab6e; being raised | signoff mutants |
+| size against the estimate of 118,000 cells | estimate | 91,785 synthesized (slice 10,243 x 4, sequencer 38,813, top 12,000) | `synth-2` (slice) at 84ebacd, `synth-1` at 66b5611 |
+| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, slice 29 and 20, sequencer 29 and 17 | signoff mutants at 84ebacd |
 
-Sizes differ from the plan's estimates: the slice is about 9,000 cells against 22,000 even at the largest tag
-count (96), and the sequencer about 39,000 against 20,000. runs/synthesis.rst gives the causes.
+Sizes differ from the plan's estimates: the slice is about 10,200 cells against 22,000 even at the largest tag
+count (96, the value now set), and the sequencer about 39,000 against 20,000. runs/synthesis.rst gives the causes.
 
 ## Closed and open
 
 Closed: the specification, interface and partition documents, the design review table, the protocol and pipeline
-models, the reference model, the full RTL, the testbench with its twelve runs, the constraints of every level and
+models, the reference model, the full RTL, the testbench with its twelve runs and the mutant bars met at every level, the scan shift and
+four-state simulations, the constraints of every level and
 mode, synthesis, floorplan, scan stitching and placement of every level with setup inside 5% of the period.
 
 Open: clock trees, timing and hold repair, routing, GDS, the hand-off views, every layout, power and timing check of
