@@ -8,7 +8,7 @@ ci: ci-function ci-flow ci-early
 
 ci-function:
 	signoff lock
-	$(SIGNOFF_RUN) signoff/volery_cce.toml --only lock,design,bench,mutants
+	$(SIGNOFF_RUN) signoff/volery_cce.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF_RUN) signoff/cce_slice.toml --only lock,design,bench,mutants
 	$(SIGNOFF_RUN) signoff/cce_seq.toml --only lock,design,bench,mutants
 

@@ -34,6 +34,7 @@ Figures come from the run named in each row. "Open" means the run that measures 
 | channels between partitions | at most 12 um | 10 um | `place-1`, 66b5611 |
 | static IR drop | 1.5% per level, 3% per rail | open | |
 | size against the estimate of 118,000 cells | estimate | 91,785 synthesized (slice 10,243 x 4, sequencer 38,813, top 12,000) | `synth-2` (slice) at 84ebacd, `synth-1` at 66b5611 |
+| coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.7% of branches | signoff coverage at ca92b48 |
 | mutants | 26 of 30, 14 of 20 in control | top 30 and 18, slice 29 and 20, sequencer 29 and 17 | signoff mutants at 84ebacd |
 
 Sizes differ from the plan's estimates: the slice is about 10,200 cells against 22,000 even at the largest tag
@@ -47,7 +48,7 @@ four-state simulations, the constraints of every level and
 mode, synthesis, floorplan, scan stitching and placement of every level with setup inside 5% of the period.
 
 Open: clock trees, timing and hold repair, routing, GDS, the hand-off views, every layout, power and timing check of
-sign-off, flat timing across the levels, the clock arrival table, idle power, IR drop, coverage and RTL freeze.
+sign-off, flat timing across the levels, the clock arrival table, idle power, IR drop and RTL freeze.
 
 ## Tools
 
@@ -59,7 +60,7 @@ needs Debian's `rumur`, and runs outside CI.
 ## Building
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench and mutant checks at
-every level, takes the slice through placement and its floorplan check, and runs sign-off's early constraint check
+every level and coverage at the top, takes the slice through placement and its floorplan check, and runs sign-off's early constraint check
 on every level.
 
 | command | what it does |
