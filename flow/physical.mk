@@ -72,3 +72,69 @@ check-floorplan-cases:
 picture: place-volery_cce
 	LEVEL=volery_cce STAGE=placed PICTURE=$(CURDIR)/runs/volery_cce/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads 1 scripts/layout_picture.tcl
+
+# CLOCK TREE TO LAYOUT SETTINGS
+# Margins are in ps. Hold keeps 6 ps because flat timing at the top can read a partition's hold 4 to 6 ps
+# worse than the partition alone.
+REPAIR_SETTINGS := SETUP_MARGIN=5 HOLD_MARGIN=6
+ROUTE_SETTINGS := $(REPAIR_SETTINGS) ROUTE_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_SETTINGS := STREAM_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	STREAM_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef' \
+	STREAM_CELLS='$(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)' \
+	STREAM_ALLOW_EMPTY='^fakeregfile'
+STAGES += cts repair route final views
+
+STAGE_SCRIPTS_cts := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl cts.tcl)
+STAGE_SCRIPTS_repair := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl repair.tcl)
+STAGE_SCRIPTS_route := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl route.tcl)
+STAGE_SCRIPTS_final := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl finish.tcl stream.py)
+STAGE_SCRIPTS_views := $(addprefix flow/stages/,load.tcl views.tcl)
+
+# CLOCK TREE
+.PHONY: $(addprefix cts-,$(PARTITIONS))
+$(addprefix cts-,$(PARTITIONS)): cts-%: place-%
+	@flow/stage.sh $* cts \
+		"$(BUILD)/$*/placed.odb constraints/$*.func.sdc $(call scripts,cts,$*)" \
+		"$(BUILD)/$*/cts.odb" "QT_QPA_PLATFORM=offscreen" \
+		"$(OPENROAD) flow/stages/cts.tcl"
+
+# TIMING REPAIR
+.PHONY: $(addprefix repair-,$(PARTITIONS))
+$(addprefix repair-,$(PARTITIONS)): repair-%: cts-%
+	@flow/stage.sh $* repair \
+		"$(BUILD)/$*/cts.odb constraints/$*.func.sdc $(call scripts,repair,$*)" \
+		"$(BUILD)/$*/repaired.odb" "$(REPAIR_SETTINGS)" \
+		"$(OPENROAD) flow/stages/repair.tcl"
+
+# ROUTING
+.PHONY: $(addprefix route-,$(PARTITIONS))
+$(addprefix route-,$(PARTITIONS)): route-%: repair-%
+	@flow/stage.sh $* route \
+		"$(BUILD)/$*/repaired.odb constraints/$*.func.sdc $(call scripts,route,$*)" \
+		"$(BUILD)/$*/routed.odb" "$(ROUTE_SETTINGS)" \
+		"$(OPENROAD) flow/stages/route.tcl"
+
+# FILL, OUTPUTS AND GDS
+# The final picture, the timing summary and the clock insertion are kept under runs/ with each layout.
+.PHONY: $(addprefix final-,$(PARTITIONS))
+$(addprefix final-,$(PARTITIONS)): final-%: route-%
+	@flow/stage.sh $* final \
+		"$(BUILD)/$*/routed.odb constraints/$*.func.sdc $(call scripts,final,$*)" \
+		"$(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.v $(BUILD)/$*/final.spef $(BUILD)/$*/final.gds" \
+		"QT_QPA_PLATFORM=offscreen" \
+		"$(OPENROAD) flow/stages/finish.tcl && \
+		$(STREAM_SETTINGS) STREAM_DEF=$(BUILD)/$*/final.def STREAM_GDS=$(BUILD)/$*/final.gds STREAM_TOP=$* \
+		klayout -zz -r flow/stages/stream.py && \
+		mkdir -p runs/$* && cp $(BUILD)/$*/final.png runs/$*/final.png && \
+		cp $(BUILD)/$*/reports/final.summary.txt runs/$*/final_paths.txt && \
+		cp $(BUILD)/$*/reports/final.insertion.txt runs/$*/final_insertion.txt"
+
+# HAND-OFF VIEWS
+.PHONY: $(addprefix views-,$(PARTITIONS))
+$(addprefix views-,$(PARTITIONS)): views-%: final-%
+	@flow/stage.sh $* views \
+		"$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef constraints/$*.func.sdc $(call scripts,views,$*)" \
+		"$(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib" "" \
+		"VIEW_ROLE=slow $(OPENROAD) flow/stages/views.tcl && VIEW_ROLE=typical $(OPENROAD) flow/stages/views.tcl && \
+		VIEW_ROLE=fast $(OPENROAD) flow/stages/views.tcl"

@@ -8,3 +8,10 @@ place-1,volery_cce,place,66b5611,3.5,0.0,-9.3,,,17664,2546.0,die 338.31 x 157.41
 synth-2,cce_slice,synth,84ebacd,,,,,,10243,1785.9,LOAD_TAGS 96; 9.0% SLVT; ideal clocks and no wires; area without SRAMs
 place-2,cce_slice,place,84ebacd,114.5,0.0,-13.3,,,11405,2125.0,LOAD_TAGS 96; utilization 53.0%; repair buffers now on the supplies; ideal clocks; hold not yet repaired
 place-2,volery_cce,place,84ebacd,10.3,0.0,-9.4,,,17723,2549.0,on the slice's LOAD_TAGS 96 placement views (zero insertion, estimate)
+layout-1,cce_slice,cts,6eb440d,,,,,,,,clock tree at SS 195.2/223.7/243.4 ps (min/mean/max) and 48.2 ps skew; estimated wires
+layout-1,cce_slice,repair,6eb440d,-30.5,-42.9,5.4,,,14490,2490,2202 hold buffers (9.0% of cell area); estimated wires
+layout-1,cce_slice,global_route,6eb440d,-39.3,-45.8,-36.3,0,,14490,2490,before the repair on global routes
+layout-1,cce_slice,signoff,6eb440d,10.5,,-4.3,0,0,13653,2491.5,SIGNOFF FAIL: structure slack clocks electrical record; clock slew 243 ps at TT
+layout-1,cce_seq,cts,6eb440d,,,,,,,,clock tree at SS 215.1/233.9/273.6 ps (min/mean/max) and 58.5 ps skew; leaves of 30; estimated wires
+layout-1,cce_seq,repair,6eb440d,-30.3,-31.2,5.5,,,43555,6420,2684 hold buffers (4.3% of cell area); estimated wires
+layout-1,cce_seq,global_route,6eb440d,-39.9,-52.1,-34.0,0,,43555,6420,before the repair on global routes; 597 more hold buffers there

@@ -44,3 +44,9 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 
 [power]
 workload = "test=workload"
+
+# HEADER CONSTANTS
+[[allow]]
+what = "constant_output"
+names = ["lnk_st_hdr[40]", "lnk_st_hdr[41]", "lnk_st_hdr[42]", "lnk_st_hdr[43]", "lnk_st_hdr[44]", "lnk_st_hdr[45]", "lnk_st_hdr[46]", "lnk_st_hdr[47]", "lnk_st_hdr[48]", "lnk_st_hdr[49]", "lnk_st_hdr[50]", "lnk_st_hdr[51]", "lnk_st_hdr[52]", "lnk_st_hdr[53]", "lnk_st_hdr[54]", "lnk_st_hdr[55]", "lnk_st_hdr[56]", "lnk_st_hdr[57]", "lnk_st_hdr[58]", "lnk_st_hdr[59]", "lnk_st_hdr[60]", "lnk_st_hdr[61]", "lnk_st_hdr[62]", "lnk_st_hdr[63]", "lnk_ld_hdr[40]", "lnk_ld_hdr[41]", "lnk_ld_hdr[49]", "lnk_ld_hdr[50]", "lnk_ld_hdr[51]", "lnk_ld_hdr[52]", "lnk_ld_hdr[53]", "lnk_ld_hdr[54]", "lnk_ld_hdr[55]", "lnk_ld_hdr[56]", "lnk_ld_hdr[57]", "lnk_ld_hdr[58]", "lnk_ld_hdr[59]", "lnk_ld_hdr[60]", "lnk_ld_hdr[61]", "lnk_ld_hdr[62]", "lnk_ld_hdr[63]"]
+reason = "the opcode is fixed on each link channel, a store carries no tag, and header bits 49 to 63 are reserved as zero by the link protocol"

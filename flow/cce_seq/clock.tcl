@@ -1,0 +1,28 @@
+# CLOCK TREE
+# The entry gate is the first cell behind the clock port, and every register of the sequencer is behind it.
+set entry_gate u_gate/u_cell
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set sink_cluster_size 30
+set sink_cluster_diameter 60
+set clock_min_layer M4
+
+# Clock gate drive by the number of registers behind it, as pairs of the largest count and the drive. Gates
+# behind the entry gate take SLVT, the fastest flavour, because they stand on the longest branches.
+set gate_sizes {6 1 12 2 18 3 26 4 1000 5}
+set gate_flavour SL
+
+# A clock gate with more registers than this is split into clones.
+set gate_fanout_limit 44
+
+# The delay buffer that balances the groups, and its delay at the slow corner in ps.
+set delay_buffer BUFx4_ASAP7_75t_SL
+set delay_step 18
+
+# Branches meet at this quantile of their mean arrivals, in steps of a small buffer's delay (ps) at the slow
+# corner. Late branches step up through these drives.
+set branch_target 0.7
+set branch_buffer BUFx2_ASAP7_75t_SL
+set branch_step 14
+set branch_rounds 4
+set drive_steps {ICG {1 2 3 4 5} BUF {4 8 12 16f}}

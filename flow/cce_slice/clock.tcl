@@ -1,0 +1,32 @@
+# CLOCK TREE
+# The entry gate is the first cell behind the clock port. Its ungated side holds the credit counters, the
+# group-complete receiver, the return port registers and the reset input registers.
+set entry_gate u_gate/u_cell
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set sink_cluster_size 12
+set sink_cluster_diameter 25
+set clock_min_layer M4
+
+# A leaf drives at most 12 sinks within 25 um and a clock gate at most 12 registers. With leaves of 30 within
+# 60 um and gates of up to 41 registers, the clock pins' slew reached 243 ps at TT against 60 ps.
+
+# Clock gate drive by the number of registers behind it, as pairs of the largest count and the drive. Gates
+# behind the entry gate take SLVT, the fastest flavour, because they stand on the longest branches.
+set gate_sizes {4 1 8 2 10 3 1000 4}
+set gate_flavour SL
+
+# A clock gate with more registers than this is split into clones.
+set gate_fanout_limit 12
+
+# The delay buffer that balances the groups, and its delay at the slow corner in ps.
+set delay_buffer BUFx4_ASAP7_75t_SL
+set delay_step 18
+
+# Branches meet at this quantile of their mean arrivals, in steps of a small buffer's delay (ps) at the slow
+# corner. Late branches step up through these drives.
+set branch_target 0.7
+set branch_buffer BUFx2_ASAP7_75t_SL
+set branch_step 14
+set branch_rounds 4
+set drive_steps {ICG {1 2 3 4 5} BUF {4 8 12 16f}}
