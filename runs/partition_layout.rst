@@ -66,15 +66,60 @@ The three layout findings have these causes:
   one at SS with a chain of five delay buffers, and at FF it arrives later than the registers' mean.
 - The three ports were left without buffers by placement.
 
-The second pass of the slice takes leaves of at most 12 sinks within 25 um, splits every clock gate of more
-than 12 registers, and buffers every port that reaches logic. Its tree estimated 195 to 227 ps at SS with
-32 ps of skew.
+Slice, second layout
+--------------------
 
-The flow's own report after extraction read hold at FF 30 ps worse than sign-off. It read the SDC after the
-parasitics, whose loads are then timed wrongly, and now reads the parasitics again for each corner.
+The second layout takes leaves of at most 12 sinks within 25 um, splits every clock gate of more than 12
+registers (220 clones), and buffers every port whose net reaches logic other than a register or a buffer
+(396 ports). Its figures are the flow's own, on extracted parasitics read for each corner. Sign-off was not
+run on it in this pass, and the first layout's column comes from sign-off's timer, so the two compare only
+roughly.
+
+=============================== ================= ================= ====================================
+figure                          first layout      second layout     note
+=============================== ================= ================= ====================================
+setup WNS at SS                 +10.5 ps          +18.7 ps          first from sign-off
+hold WNS at FF                  -4.3 ps           -7.9 ps           first from sign-off, TNS -9.1 ps now
+clock insertion at SS           222 ps (mean)     189 / 208 / 223   min, mean and max over the flip-flops
+clock skew at SS                80 ps             34.4 ps           43.2 ps with the SRAM pins
+SRAM pins against the mean      +2.4 to +31.6 ps  -10.1 to +23.8 ps SS, estimated for the first
+hold buffers                    9.0%              7.2%              of cell area, first at repair
+router violations               0                 0
+global route overflow           0                 0                 M3 at 59%
+detailed route                  767 s             1001 s            on a shared machine
+=============================== ================= ================= ====================================
+
+The worst hold path still misses by 7.9 ps at FF, so the 6 ps margin taken before routing does not survive
+routing, and a hold repair on extracted parasitics is needed after it.
+
+Sequencer
+---------
+
+The sequencer's first layout was built the same way, with leaves of 30 and clock gates of up to 44 registers.
+The clock tree took 263 s and repair 448 s (2,684 hold buffers, 4.3% of cell area, setup -30.3 ps). Global
+routing found no overflow and used at most 57% of M3, and 597 more hold buffers went in on the global routes.
+Detailed routing took 2,751 s and ended with no violation, and finishing 176 s. The flow's own timing on
+extracted parasitics reads:
+
+================================ ==================================================================
+figure                           value
+================================ ==================================================================
+setup WNS at SS                  -16.0 ps (TNS -64.9 ps), ``clk_en -> u_gate/u_cell/ENA``
+next setup paths                 -5.4 ps, 13 cells, scoreboard ``start_bit`` to ``picked``
+hold WNS at FF                   0.0 ps
+clock insertion at SS            196 / 226 / 259 ps, skew 63 ps
+clock insertion at FF            124 / 146 / 191 ps, skew 67 ps
+SRAM pins against the mean       +6.3 to +10.2 ps
+hold buffers                     3,281, 5.2% of 6,434 um2 of cells
+================================ ==================================================================
+
+Its leaves are as large as those of the slice's first layout, whose clock pins broke the slew limit, and its
+repair ran before the port buffers were added, so ``clk_en`` still drives the entry gate directly.
 
 Not done
 --------
 
+- Sign-off ran on the slice's first layout only. The slice's second layout and the sequencer were not run
+  through it.
 - The constant outputs are the RTL's, and the missing row in ``runs/signoff.csv`` needs a recorded run.
 - No repair runs after detailed routing, so hold is not closed on extracted parasitics.

@@ -15,3 +15,8 @@ layout-1,cce_slice,signoff,6eb440d,10.5,,-4.3,0,0,13653,2491.5,SIGNOFF FAIL: str
 layout-1,cce_seq,cts,6eb440d,,,,,,,,clock tree at SS 215.1/233.9/273.6 ps (min/mean/max) and 58.5 ps skew; leaves of 30; estimated wires
 layout-1,cce_seq,repair,6eb440d,-30.3,-31.2,5.5,,,43555,6420,2684 hold buffers (4.3% of cell area); estimated wires
 layout-1,cce_seq,global_route,6eb440d,-39.9,-52.1,-34.0,0,,43555,6420,before the repair on global routes; 597 more hold buffers there
+layout-2,cce_slice,cts,6eb440d,,,,,,,,clock tree at SS 194.9/208.0/226.9 ps (min/mean/max) and 32.0 ps skew; leaves and gates of at most 12; estimated wires
+layout-2,cce_slice,repair,6eb440d,-12.3,-12.3,5.6,,,14898,2556,1681 hold buffers (6.7% of cell area); 396 port buffers; estimated wires
+layout-2,cce_slice,global_route,6eb440d,-9.5,-9.5,-10.3,0,,14898,2556,before the repair on global routes
+layout-2,cce_slice,final,6eb440d,18.7,0.0,-7.9,0,0,13823,2533.9,flow's own timing on extracted parasitics; 1796 hold buffers (7.2% of cell area); sign-off not run
+layout-1,cce_seq,final,6eb440d,-16.0,-64.9,0.0,0,0,42548,6434.2,flow's own timing on extracted parasitics; worst path clk_en into the entry gate; 3281 hold buffers (5.2% of cell area); sign-off not run
