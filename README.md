@@ -11,8 +11,8 @@ level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
 
 The design is **not signed off**. It has been synthesized and placed at every level. The slice has a first routed
 layout, GDS and a full sign-off run (SIGNOFF FAIL on structure, hold, clock slew, port buffers and record; the
-misses stand in signoff/pending). The sequencer's first routing, the top's clock trunk and routing, flat timing
-and the hand-off are the next work.
+misses stand in signoff/pending). The sequencer and a second slice layout reached GDS without a sign-off run. The
+top's clock trunk and routing, flat timing and the hand-off are the next work.
 
 ## Targets and results
 
@@ -26,10 +26,10 @@ Figures come from the run named in each row. "Open" means the run that measures 
 | group-complete to first load request | at most 16 cycles | 13 cycles | bench `workload`, signoff bench at 84ebacd |
 | setup at SS, placed, ideal clocks | WNS no worse than -45 ps | slice +114.5, sequencer +75.1, top +10.3 ps | `place-2` (slice, top) at 84ebacd, `place-1` (sequencer) at 66b5611, runs/runs.csv |
 | setup and hold, flat, extracted, both modes and corners | no violation | open | |
-| core insertion, root to any clock pin | at most 595 ps | open at the top; inside the slice 124 to 191 ps at SS (budget 230) | slice `layout-1`, runs/partition_layout.rst, ddf56f0 |
+| core insertion, root to any clock pin | at most 595 ps | open at the top; inside the slice 189 to 223 ps at SS (budget 230), sequencer 196 to 259 ps | second slice and first sequencer layouts, runs/partition_layout.rst, 3b88940 |
 | control insertion | at most 714 ps | open | |
-| core skew across both levels | at most 100 ps | open at the top; 68 ps inside the slice (budget 35) | slice `layout-1`, ddf56f0 |
-| hold buffers | under 10% of standard-cell area | slice 9.0%, sequencer 4.3% before routing; top open | `layout-1` repair rows, runs/runs.csv |
+| core skew across both levels | at most 100 ps | open at the top; inside the slice 34 ps, 43 ps with the SRAMs (budget 35), sequencer 63 ps | runs/partition_layout.rst, 3b88940 |
+| hold buffers | under 10% of standard-cell area | slice 7.2%, sequencer 5.2%; top open | runs/partition_layout.rst, 3b88940 |
 | idle power against full load | at most 15% | open | |
 | SLVT share of cells | at most 32% | 9.0% slice, 7.9% sequencer, 5.7% top (synthesis) | `synth-2` (slice) at 84ebacd, `synth-1` at 66b5611 |
 | utilization at the start | 53% per partition | 53.0% slice, 52.5% sequencer | `place-2` at 84ebacd, `place-1` at 66b5611 |
@@ -49,8 +49,8 @@ models, the reference model, the full RTL, the testbench with its twelve runs an
 four-state simulations, the constraints of every level and
 mode, synthesis, floorplan, scan stitching and placement of every level with setup inside 5% of the period.
 
-Partly done: the partitions' clock tree, repair, routing, finishing and view stages, run once on the slice to GDS and
-on the sequencer through global routing.
+Partly done: the partitions' clock tree, repair, routing, finishing and view stages, run twice on the slice and once on the
+sequencer, each to GDS with no routing violations.
 
 Open: the top's clock trunk, timing and hold repair and routing, the hand-off views, closure of the slice's sign-off
 misses, full sign-off runs of the sequencer and the top, flat timing across the levels, the clock arrival table,
