@@ -141,7 +141,7 @@ var
   acknowledged : array [RecordIndex] of BeatCount;
   retired : ChunkCount;
 
--- HELPERS
+-- FUNCTIONS
 function entry_of(s : Slot; b : Beat) : Entry;
 begin
   return s * BEATS + b;

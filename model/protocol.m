@@ -204,7 +204,7 @@ var
   noc_writes : array [0..NOC_CREDITS-1] of LineAddress;
   noc_write_count : 0..NOC_CREDITS;
 
--- HELPERS
+-- FUNCTIONS
 function line_of(chunk : Chunk; beat : Beat) : Line;
 begin
   return chunk * BEATS + beat;
