@@ -172,27 +172,18 @@ module cce_seq_board (
   assign retire_error = |(failed_state & head_record);
 
   // UNEXPECTED GROUP-COMPLETES
-  reg [3:0] unexpected;
-
+  // One bit a port, since all four can miss in one cycle
   always @(posedge clk) begin
     if (!rst_n) begin
-      unexpected <= 4'd0;
+      error <= 4'd0;
     end else begin
-      unexpected[0] <= gce_valid[0] & ~(|accepted[255:0]);
-      unexpected[1] <= gce_valid[1] & ~(|accepted[511:256]);
-      unexpected[2] <= gce_valid[2] & ~(|accepted[767:512]);
-      unexpected[3] <= gce_valid[3] & ~(|accepted[1023:768]);
+      error[0] <= gce_valid[0] & ~(|accepted[255:0]);
+      error[1] <= gce_valid[1] & ~(|accepted[511:256]);
+      error[2] <= gce_valid[2] & ~(|accepted[767:512]);
+      error[3] <= gce_valid[3] & ~(|accepted[1023:768]);
     end
   end
 
-  // One bit a port, since all four can miss in one cycle
-  always @(posedge clk) begin
-    if (!rst_n)
-      error <= 4'd0;
-    else
-      error <= unexpected;
-  end
-
-  assign active = pick_valid | (|unexpected) | (|error);
+  assign active = pick_valid | (|error);
 
 endmodule

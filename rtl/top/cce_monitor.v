@@ -18,23 +18,17 @@ module cce_monitor (
 
   reg  [3:0] stale_sum;
   reg  [3:0] error_sum;
-  reg  [3:0] stale_total;
-  reg  [3:0] error_total;
-
-  integer index;
 
   // EVENTS OF ONE CYCLE
-  always @(*) begin
-    stale_total = 4'd0;
-    for (index = 0; index < 8; index = index + 1)
-      stale_total = stale_total + {3'd0, stale_event[index]};
-  end
-
-  always @(*) begin
-    error_total = 4'd0;
-    for (index = 0; index < 12; index = index + 1)
-      error_total = error_total + {3'd0, error_event[index]};
-  end
+  function [3:0] ones;
+    input [11:0] bits;
+    integer index;
+    begin
+      ones = 4'd0;
+      for (index = 0; index < 12; index = index + 1)
+        ones = ones + {3'd0, bits[index]};
+    end
+  endfunction
 
   // COUNTERS
   // The pulses of one cycle are added up in a register first, to keep the carry chain short.
@@ -47,8 +41,8 @@ module cce_monitor (
       stale_count <= 32'd0;
       error_count <= 32'd0;
     end else begin
-      stale_sum <= stale_total;
-      error_sum <= error_total;
+      stale_sum <= ones({4'd0, stale_event});
+      error_sum <= ones(error_event);
       desc_count <= desc_count + {31'd0, desc_event};
       cpl_count <= cpl_count + {31'd0, cpl_event};
       stale_count <= stale_count + {28'd0, stale_sum};
