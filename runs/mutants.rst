@@ -26,7 +26,9 @@ level          all, before  control, before all, after  control, after
 ``cce_seq``    22 of 30     15 of 20       29 of 30    17 of 20
 ============== ============ ============== =========== =============
 
-The after figures are from commit 84ebacd. The survivors left cannot be seen at the block's ports:
+The after figures are from commit 84ebacd. After one redundant register stage on the sequencer's error bits was
+removed at 3ae3264, the sequencer scored 28 of 30 and 17 of 20 and the top 30 of 30 and 18 of 20 again. The new
+survivor changes only which ready beat the write pick takes first. The survivors left cannot be seen at the block's ports:
 
 - The sequencer's reset value of `lc_slot`, a boundary register read only while its valid is high.
 - Two mutants of the write pick's turn-taking, which only change which ready beat is written first. The
