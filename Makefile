@@ -22,6 +22,7 @@ include flow/synth/settings.mk
 -include flow/pictures.mk
 -include flow/handoff.mk
 -include model/model.mk
+-include flow/release.mk
 include flow/ci.mk
 
 # SYNTHESIS
@@ -32,7 +33,7 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	@flow/stage.sh $* synth \
 		"$(RTL_$*) $(BLACKBOXES_$*) $(FLOW_LIB) $(SYNTH_SCRIPTS) $(wildcard constraints/$*.func*.sdc)" \
 		"$(BUILD)/$*/synth.v $(BUILD)/$*/synth_cells.txt" \
-		"$(SYNTH_SETTINGS) SYNTH_ABC_SCRIPT=$(SYNTH_ABC_SCRIPT_$*) SYNTH_PARAMS=$(subst $() ,:,$(SYNTH_PARAMS))" \
+		"$(SYNTH_SETTINGS) SYNTH_ABC_SCRIPT=$(SYNTH_ABC_SCRIPT_$*) SYNTH_UNGATED=$(SYNTH_UNGATED_$*) SYNTH_PARAMS=$(subst $() ,:,$(SYNTH_PARAMS))" \
 		"SYNTH_RTL='$(RTL_$*)' SYNTH_BLACKBOXES='$(BLACKBOXES_$*)' yosys -c flow/synth/synth.tcl && \
 		sta -no_init -no_splash -threads $(SYNTH_THREADS) -exit flow/synth/report.tcl"
 

@@ -1,5 +1,7 @@
 # OUTLINE
-partition_outline $die_height $utilization $core_margin_x $core_margin_y
+# Held at the outline at RTL freeze (architecture plan, Corrections after the first full pass), which the die
+# area limit holds.
+fixed_outline $die_width $die_height $core_margin_x $core_margin_y
 
 # STAGING RAMS
 # Outbound staging stands against the west edge and inbound staging against the east edge, each stack centred

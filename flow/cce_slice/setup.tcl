@@ -1,7 +1,7 @@
 # FLOORPLAN
-# The height is the row's, shared with the sequencer; the width follows from the synthesized area.
+# The height is the row's, shared with the sequencer; the width is the outline's at RTL freeze.
+set die_width 50.60
 set die_height 133.0
-set utilization 0.53
 set core_margin_x 1.08
 set core_margin_y 2.16
 

@@ -24,11 +24,19 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# REPAIR ON EXTRACTED PARASITICS
-# Setup is repaired only where it misses its margin. Hold keeps its margin at every corner, because
-# flat timing at the top can read a partition's hold 4 to 6 ps worse than the partition alone.
+# SLEW AND CAPACITANCE ON EXTRACTED PARASITICS
+# The nets were sized on global-route parasitics. On the slice's seventh layout one net (an AOI21x1 into
+# stale_reg[1]/D) carried 26.9 fF against 23.04 fF after routing, so the repair runs again on the extracted
+# wires, with the scan enable free as in the repair stage and a margin for the detailed route that follows.
 global_route -start_incremental
 set_platform_dont_use
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# SETUP AND HOLD ON EXTRACTED PARASITICS
+# Setup is repaired only where it misses its margin. Hold keeps its margin at every corner, because
+# flat timing at the top can read a partition's hold 4 to 6 ps worse than the partition alone.
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 }

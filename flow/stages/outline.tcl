@@ -44,6 +44,25 @@ proc partition_outline {height utilization margin_x margin_y} {
     set width [expr {($cells + $macros + $taps) / $utilization / $core_height}]
     set core_width [expr {ceil($width / $site_width) * $site_width}]
 
+    place_outline $cells $macros $core_width $core_height $margin_x $margin_y
+}
+
+# A partition whose outline is held at a given width (its outline at RTL freeze) takes the most whole sites that
+# fit inside it.
+proc fixed_outline {width height margin_x margin_y} {
+    foreach lib [[ord::get_db] getLibs] {
+        if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set site_width [expr {double([$site getWidth]) / $dbu}]
+    set row_height [expr {double([$site getHeight]) / $dbu}]
+    lassign [netlist_area] cells macros
+    set rows [expr {int(floor(($height - 2 * $margin_y) / $row_height))}]
+    set sites [expr {int(floor(($width - 2 * $margin_x) / $site_width + 1e-6))}]
+    place_outline $cells $macros [expr {$sites * $site_width}] [expr {$rows * $row_height}] $margin_x $margin_y
+}
+
+proc place_outline {cells macros core_width core_height margin_x margin_y} {
     set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
     set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
     puts [format "outline: %.0f um2 of cells (scan twins), %.0f um2 of macros, core %.2f x %.2f um, die %.2f x %.2f um" \

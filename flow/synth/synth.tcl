@@ -56,7 +56,16 @@ opt_clean -purge
 dfflegalize -cell {$_DFF_?_} x -cell {$_DFFE_?P_} x -cell {$_SDFF_???_} x -cell {$_SDFFCE_???P_} x
 opt_merge
 opt_clean
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_GATE_MIN)
+# The registers named in SYNTH_UNGATED (the wires that they drive) are left out and keep their multiplexer.
+set gated [list *]
+foreach wire [split $::env(SYNTH_UNGATED) ,] {
+    if {$wire eq ""} continue
+    set registers [string trim [tee -q -s result.string select -list w:$wire %ci1:+\[Q\] t:*DFF* %i]]
+    if {$registers eq ""} { error "SYNTH_UNGATED: no register drives $wire" }
+    puts "SYNTH_UNGATED: [llength [split $registers \n]] registers on $wire keep their multiplexer"
+    lappend gated w:$wire %ci1:+\[Q\] t:*DFF* %i %d
+}
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_GATE_MIN) {*}$gated
 yosys rename -enumerate -pattern clock_gate_% t:$clock_gate_cell
 
 # REGISTER NAMES

@@ -43,12 +43,14 @@ module cce_intake (
   end
 
   // DATA
-  // The register takes desc_data in every cycle that a descriptor may arrive. Its lines to the sequencer are
-  // held at zero outside dsc_valid, because the sequencer reads them only then and they are long.
+  // The register's clock runs in every cycle that a descriptor may arrive (desc_ready). It takes desc_data only
+  // with accept and zero otherwise, so its long lines to the sequencer stand still outside descriptors: they
+  // change only at an accepted descriptor and at the first open cycle after one. The mask sits at the register's
+  // input, so the lines to the sequencer start at a register.
   always @(posedge clk_intake) begin
-    data_q <= desc_data;
+    data_q <= desc_data & {128{accept}};
   end
 
-  assign dsc_data = data_q & {128{dsc_valid}};
+  assign dsc_data = data_q;
 
 endmodule

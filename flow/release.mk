@@ -1,0 +1,27 @@
+# SIGN-OFF OF THE WHOLE BLOCK
+# make signoff builds every level from what is committed (each stage is redone only when its inputs' content
+# has changed, so from an empty build folder it builds everything), signs off the slice, the sequencer and
+# then the top with --record, and then runs each of the project's own checks. It stops at the first failure: a
+# sign-off verdict of FAIL or ERROR, or an own check that fails. A verdict of OPEN, where every miss is on the
+# pending list, goes on. The start and end of each step go to $(BUILD)/signoff_steps.txt.
+SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
+SIGNOFF_CHECKS := flat-timing clock-table figures idle-power sram-power scan-inputs check-scan check-four-state \
+	budgets handoff check-liberty
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD); \
+	echo "$$(date -u +%FT%TZ) make signoff at commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_STEPS); \
+	step() { \
+		name=$$1; shift; echo "$$(date -u +%FT%TZ) start $$name" >> $(SIGNOFF_STEPS); \
+		if "$$@"; then echo "$$(date -u +%FT%TZ) end $$name" >> $(SIGNOFF_STEPS); \
+		else echo "$$(date -u +%FT%TZ) FAILED $$name" | tee -a $(SIGNOFF_STEPS) >&2; exit 1; fi; \
+	}; \
+	step layouts $(MAKE) final-cce_slice final-cce_seq final-volery_cce; \
+	for level in $(LEVELS); do \
+		step "sign-off $$level" $(SIGNOFF_RUN) signoff/$$level.toml --out $(BUILD)/so_$$level --record; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+		step $$check $(MAKE) $$check FLAT_LAYOUTS= CHECK_ROUTED= POWER_ROUTED=; \
+	done; \
+	echo "$$(date -u +%FT%TZ) make signoff passed" >> $(SIGNOFF_STEPS)
