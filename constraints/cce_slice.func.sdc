@@ -30,7 +30,7 @@ set outside [at_mean_arrival clk_core]
 # LINK INPUTS
 set group_ports [get_ports -filter "direction == input" {lnk_*}]
 set_input_delay {*}$outside -max 533 $group_ports
-set_input_delay {*}$outside -min -35 $group_ports
+set_input_delay {*}$outside -min 0 $group_ports
 
 # LINK OUTPUTS
 set group_ports [get_ports -filter "direction == output" {lnk_*}]

@@ -572,11 +572,7 @@ both          shift   every port but `clk`     5 ns       5 ns       `clk_scan`,
 ============= ======= ======================== ========== ========== ================================
 
 The delays count from the mean clock arrival at the partition's port registers, with a minimum of zero, a
-`BUFx2_ASAP7_75t_R` driver and a 4 fF load as at the top. The slice's link inputs are the one exception, with a
-minimum of -35 ps. They come from the top's link pins through a port buffer alone, and the slice's port registers
-are clocked after the top's own reference. The flat timing of the top's fourth layout (make budgets) gave -25.8
-ps at SS and -31.5 ps at FF at the slice's link pins, and 36 link inputs missed hold by up to 8.2 ps at FF.
-The slice therefore holds its link inputs for 35 ps itself, and constraints/budgets.csv carries the figure. The partition's own path then has 889 - 533 - 27 =
+`BUFx2_ASAP7_75t_R` driver and a 4 fF load as at the top. The partition's own path then has 889 - 533 - 27 =
 329 ps. `clk_en` is the one input captured at the clock port itself, by the entry gate, about one internal
 insertion (up to 230 ps) earlier than the port registers. Its own part is then only about 100 ps, which is why the
 gate stands right behind the pin. The flat extracted timing across both levels checks the real wires.
