@@ -50,7 +50,10 @@ set hold_master [string range [lindex $hold_cells 0] 0 end-1][main_flavour]
 set mend_setup_floor 50
 set mended 0
 set kept 0
+# The pins are named before any buffer goes in, since an insertion leaves the timer's paths stale: the slice's
+# eighth layout stopped in the timer at the second endpoint.
 foreach corner {fast typical slow} {
+    set pins {}
     foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
                           -slack_max [expr {$::env(HOLD_MARGIN) - 0.01}]] {
         set pin [$path_end pin]
@@ -59,6 +62,10 @@ foreach corner {fast typical slow} {
             incr kept
             continue
         }
+        lappend pins [get_full_name $pin]
+    }
+    foreach name $pins {
+        set pin [get_pins $name]
         set load [sta::sta_to_db_inst [$pin instance]]
         lassign [$load getLocation] x y
         insert_buffer -buffer_cell $hold_master -load_pins [list $pin] \

@@ -45,10 +45,16 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning -max_buf
 # partition's pin included.
 set hold_master [string range [lindex $hold_cells 0] 0 end-1][main_flavour]
 set mended 0
+# The pins are named before any buffer goes in, since an insertion leaves the timer's paths stale.
 foreach corner {fast typical slow} {
+    set pins {}
     foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100 -slack_max 0] {
         set pin [$path_end pin]
         if {[$pin is_top_level_port]} continue
+        lappend pins [get_full_name $pin]
+    }
+    foreach name $pins {
+        set pin [get_pins $name]
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         insert_buffer -buffer_cell $hold_master -load_pins [list $pin] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
