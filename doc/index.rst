@@ -13,3 +13,4 @@ Volery-CCE is the two-phase allreduce requester of one scale-up plane, hardened 
    design_review
    models
    verification
+   release

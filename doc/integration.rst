@@ -1,134 +1,351 @@
 Integration notes
 =================
 
-Volery-CCE is delivered as one hardened block of about 330 x 165 um, placed once for each of the chip's four
-scale-up planes. Its link ports face the link controllers at the die edge on its north side, the local NoC meets
-it on the south, and the descriptor, completion, control, clock and test pins enter on the west. The behaviour at
-every pin is given in *Volery-CCE interface*. These notes give what the chip needs in order to place, clock, reset,
-power and time the block.
+Volery-CCE is delivered as one hardened block, and the chip places four identical instances of it, one for each
+scale-up plane. Every instance faces its plane's four link controllers at the die edge with its north side, meets
+the local NoC on its south side, and takes its clock, resets, control, descriptor, completion and test pins on
+its west side. The behaviour at every pin is given in *Volery-CCE interface*. These notes give what the chip
+needs to place, clock, reset, time, test and power each instance.
+
+Every figure below names the make target that produced it. Unless a row says otherwise, the figures come from the
+slice's layout-7, the sequencer's layout-3 and the top's layout-4, all built at commit 7c5fca9. The commit at which
+each check read those layouts is listed under Sources of the figures at the end. A rebuild at a later commit will
+replace them, and the tables are arranged so that each figure can be replaced in place.
 
 Outline and pins
 ----------------
 
-======== ======== =====================================================================================
-edge     pins     placement
-======== ======== =====================================================================================
-north    1,720    `lnk0_` to `lnk3_`, 430 pins each, each group above its own slice, in slice order from
-                  west to east
-south    1,126    `noc_`. Bits `[128*i+127 : 128*i]` of `noc_rdata` and `noc_wr_data` lie under slice i,
-                  and the addresses, valids, credits and `noc_wr_done` under the sequencer in the middle
-west     362      `clk` at the middle of the edge, with `desc_`, `cpl_`, `axil_`, the resets, `ctrl_phase`
-                  and `scan_` beside it
-======== ======== =====================================================================================
+============================= ========================= ===================================================
+item                          value                     source
+============================= ========================= ===================================================
+outline                       358.83 x 162.00 um        abstract ``volery_cce.lef``, `make handoff`
+frozen outline                358.72 x 162.00 um        specification, section RTL freeze
+signal pins                   3,209                     abstract, `make handoff`
+supply pins                   `VDD`, `VSS`, on M9       abstract, `make handoff`
+============================= ========================= ===================================================
 
-The east edge has no pins. Pins on the north and south edges are on vertical layers and those on the west on
-horizontal ones, none above M7. The top's grid takes M8 and M9, so no signal layer over the block is left to the
-chip. The outline and the pin rows are estimates until the first synthesis sets them again.
+The outline of layout-4 is 0.11 um wider than the frozen one, because the slice's layout-7 came out 50.71 um
+wide against its frozen 50.60 um. Sign-off's pending list carries that miss, and the flow now holds the slice at
+its frozen outline.
+
+Pins stand on the outline and reach 0.192 um into it. Positions are measured along the edge from the south-west
+corner.
+
+======== ====== ======= ============================== =========================================================
+edge     layer  pins    position (um)                  what
+======== ====== ======= ============================== =========================================================
+north    M5     430     16.14 to 66.83                 `lnk0_`, above slice 0
+north    M5     430     77.20 to 127.88                `lnk1_`, above slice 1
+north    M5     430     245.96 to 296.65               `lnk2_`, above slice 2
+north    M5     430     307.02 to 357.71               `lnk3_`, above slice 3
+south    M5     4 x 128 16.14 to 40.96, 77.20 to       `noc_rdata[128*i+127:128*i]`, under the west half of
+                        102.01, 245.96 to 270.78,      slice i
+                        307.02 to 331.84
+south    M5     4 x 128 42.01 to 66.83, 103.07 to      `noc_wr_data[128*i+127:128*i]`, under the east half of
+                        127.88, 271.84 to 296.65,      slice i
+                        332.89 to 357.71
+south    M5     102     138.25 to 235.36               the other `noc_` pins, under the sequencer
+west     M4     50      6.20 to 20.12                  `scan_`
+west     M4     196     22.19 to 79.98                 `desc_`, `cpl_`
+west     M4     1       80.99                          `clk`
+west     M4     4       82.04 to 84.06                 `rst_core_n`, `rst_ctrl_n`, `rst_full_n`, `ctrl_phase`
+west     M4     112     84.73 to 158.99                `axil_`
+east                    none
+======== ====== ======= ============================== =========================================================
+
+Placing four instances
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The block was built and timed in orientation R0 only. Link pins face north, toward the link controllers,
+  and the link budget assumes that those controllers sit at the die edge.
+- The four instances share one abstract, one set of timing models and one GDS.
+- The abstract obstructs every layer from M1 to M9, and the threshold-voltage layers, over x 0 to 357.75 um and
+  y 0 to 162 um. That is the whole outline apart from a strip of 1.08 um along the east edge, which carries no
+  obstruction in the abstract. The block routes its signals up to M7 and its grid on M8 and M9, so no layer over
+  it is left to the chip. Chip wires between planes must go around the instances.
+- The chip's drivers and loads of each pin stand outside the outline. The block's timing assumes a
+  `BUFx2_ASAP7_75t_R` driving each input and a 4 fF load on each output.
+- The west edge needs a routing channel for 363 pins on M4. The east edge has no pins, so the east side of one
+  instance can face the west channel of the next.
 
 Clocks
 ------
 
-The block takes one clock, `clk`, at 1.125 GHz. It makes the control clock inside by dividing `clk` by two, and
-gives the AXI4-Lite master its phase on `ctrl_phase`. It has no asynchronous clock, because the link controllers
-own their crossings.
+The block takes one clock pin, `clk`, at 1.125 GHz (889 ps). It makes the control clock inside and has no
+asynchronous clock, because the link controllers own their crossings. The chip's tree balances each instance
+against the NoC on the insertion below, counted from the `clk` pin to the block's flops and SRAM clock pins across
+both levels. The timing models carry this insertion as their minimum and maximum clock tree paths. They were
+written with no driving cell on `clk`, so the chip adds its own clock driver once.
 
-The chip's tree balances the block against the NoC using the arrivals below, counted from the `clk` pin. These
-are the targets that the block's tree is built to. The measured values at SS and FF come in the hand-off's clock
-arrival table, written from the flat routed timing.
+=============================================== ========== ========== ========== ======== =====================
+figure                                          SS         TT         FF         limit    make target
+=============================================== ========== ========== ========== ======== =====================
+earliest sink, model's minimum path (rise)      469.2 ps   367.5 ps   304.7 ps            `make handoff`
+latest sink, model's maximum path (rise)        562.9 ps   431.7 ps   380.5 ps            `make handoff`
+latest core sink, flat routed timing            563.0 ps              376.7 ps   595 ps   `make clock-table`
+latest control sink, flat routed timing         510.9 ps              340.9 ps   714 ps   `make clock-table`
+core skew across both levels                    79.2 ps               63.9 ps    100 ps   `make clock-table`
+mean of the top's 2,915 core port registers     519.5 ps              351.1 ps            `make clock-table`
+mean of the top's 51 control port registers     506.5 ps              330.3 ps            `make clock-table`
+`clk` pin capacitance                           2.79 fF    2.99 fF    3.29 fF             `make handoff`
+=============================================== ========== ========== ========== ======== =====================
 
-=========================================== =================================================================
-point                                       expected arrival from the `clk` pin
-=========================================== =================================================================
-each partition clock port                   at most 330 ps
-flops in a partition                        port arrival plus at most 230 ps, within 35 ps of each other
-SRAM clock pins                             at the flops' leaf level, never later than the flops' mean
-the top's own flops                         balanced to the partitions' flops, within 30 ps at the top level
-registers on port paths                     within 20 ps of their mean, at SS and at FF
-any core sink                               at most 595 ps, with at most 100 ps of skew across the block
-any control sink                            at most 714 ps, balanced to the core leaves
-=========================================== =================================================================
+The flat routed timing is read at SS and FF only, so the TT column comes from the typical timing model alone. The
+port-register means are the reference from which every port budget below counts.
 
-The mean arrival at the port registers is the reference for every port budget below. The specification, section
-Clock plan, derives these figures.
+Control clock
+~~~~~~~~~~~~~
+
+The control clock `clk_ctrl` (1,778 ps) is `clk` through a clock gate at the root that passes every second rising
+edge. `ctrl_phase` is a core-clock output that is high in the core cycle ending with a rising edge of `clk_ctrl`.
+The AXI4-Lite master must clock its side on the core edges that end a cycle in which `ctrl_phase` is high, so that
+the two sides of the port share one edge. Neither a core reset nor a control reset stops or re-phases the control
+clock. During a full reset the divider is held and `ctrl_phase` is low, and the divided clock and `ctrl_phase`
+start together in the first cycle after the full reset ends.
+
+Scan clock
+~~~~~~~~~~
+
+In shift the tester drives `clk` at 100 MHz (`clk_scan`, 10 ns), with `scan_mode` and `scan_en` high. `scan_mode`
+holds the divider's gate open, so the control domain sees every edge, and `scan_en` opens every clock gate, the
+partitions' entry gates included, so every chain shifts on a running clock.
 
 Resets
 ------
 
-- `rst_core_n`, `rst_ctrl_n` and `rst_full_n` are asynchronous at the pins and are synchronized inside on `clk`,
-  which must run while any is low. *Volery-CCE interface*, section Resets, gives how long each must be held.
-- `rst_full_n` is the full reset. It must come from the reset that also resets the local NoC and the four link
-  controllers, because the block's credit counters then start from zero. The other two pins never clear credits,
-  whatever their overlap.
-- A core reset alone drops the work in flight and keeps every credit. The NoC and the link controllers go on
-  running, and the block takes and discards what they still owe it.
-- A control reset alone returns the registers to their defaults and stops descriptor intake.
-- `scan_mode` and `scan_en` are held low in functional operation.
+The three reset pins are active low and asynchronous at the pins. Each passes a synchronizer on the free-running
+core clock inside the block, so `clk` must run while any of them is low, and each must be held low for at least 16
+core cycles. Inside the block each pin's path is bounded to 889 ps from the pin to the synchronizer's first stage,
+with no hold check.
 
-Port budgets
-------------
+=============== ==============================================================================================
+pin             what it clears
+=============== ==============================================================================================
+`rst_full_n`    Everything, and it acts as a core and a control reset as well. It alone clears the state that
+                outlives the other resets: the clock divider and `ctrl_phase`, the generation, the NoC and link
+                credit counters, the group-complete receivers, and the counts of NoC reads and writes and of link
+                messages still owed.
+`rst_core_n`    The work in flight, without a completion for it. The generation advances, and the block takes and
+                discards whatever the NoC and the link controllers still owe it. Credits, the divider,
+                `ctrl_phase` and the registers are kept.
+`rst_ctrl_n`    The registers, which return to their defaults. `CTRL.ENABLE` clears, so intake stops, and the four
+                counters clear. Shares in flight finish and the generation is kept.
+=============== ==============================================================================================
 
-The chip gets the share of each cycle below outside the block, in and out alike. The delays count from the mean
-clock arrival at the block's port registers, with a minimum of zero, a `BUFx2_ASAP7_75t_R` driving each input and
-a 4 fF load on each output.
+The order at power-up and after any full reset is as follows.
 
-============================== ======================== ============= ================== ============
-ports                          group                    clock         input and output   of period
-============================== ======================== ============= ================== ============
-`lnk0_` to `lnk3_`             link                     `clk_core`    444 ps             889 ps
-`noc_`                         local NoC                `clk_core`    356 ps             889 ps
-`desc_`, `cpl_`                descriptor, completion   `clk_core`    400 ps             889 ps
-`ctrl_phase`                   control phase            `clk_core`    400 ps             889 ps
-`axil_`                        AXI4-Lite                `clk_ctrl`    800 ps             1,778 ps
-every port, in shift           scan                     `clk_scan`    5 ns               10 ns
-============================== ======================== ============= ================== ============
+#. `clk` runs before any reset pin falls.
+#. `rst_full_n` is asserted together with the resets of the local NoC and the four link controllers, because the
+   block then takes their credits to start from zero. The other two pins may be low as well.
+#. All pins are held low for at least 16 core cycles. They may rise in any order or together, and the testbench
+   releases all three together at the start of every run.
+#. The NoC and the link controllers may grant credits from the 16th cycle after `rst_full_n` rises.
+#. The first AXI4-Lite transfer may start on the first control edge after the last of `rst_ctrl_n` and
+   `rst_full_n` has risen, plus at most 8 core cycles.
+#. Software sets `CTRL.ENABLE`, and `desc_ready` rises within 4 core cycles of the write response.
 
-The AXI4-Lite master must clock its side on the core edges that end a cycle in which `ctrl_phase` is high, so the
-800 ps is measured against the control clock's rising edge.
+In operation, `rst_core_n` and `rst_ctrl_n` may be asserted alone or overlap in any way, and each keeps its own
+effect. Outputs go quiet within 8 cycles after a pin falls.
 
-In `func`, `scan_en` is held at 0, so a scan input's value reaches no register, and the block's setup paths from
-`scan_in` are false (the hand-off's functional scan constraints, with their proof in the repository). Their hold
-checks stay, and `shift` times them against `clk_scan`.
+Port timing
+-----------
+
+Each instance's pins are held to the budgets below, which are the top level's constraints for each mode. A
+delay counts from the mean arrival of the clock at the block's port registers, given in the clock table above.
+
+=================================== ============= ============ ============ ============= =============
+ports                               clock         input max    input min    output max    output min
+=================================== ============= ============ ============ ============= =============
+`lnk0_` to `lnk3_`                  `clk_core`    444 ps       0            444 ps        0
+`noc_`                              `clk_core`    356 ps       0            356 ps        0
+`desc_`, `cpl_`                     `clk_core`    400 ps       0            400 ps        0
+`ctrl_phase`                        `clk_core`                              400 ps        0
+`axil_`                             `clk_ctrl`    800 ps       0            800 ps        0
+`scan_mode`, `scan_en`, `scan_in`,  `clk_core`    400 ps       0            400 ps        0
+`scan_out`, in functional mode
+every port but the resets, shift    `clk_scan`    5 ns         0            5 ns          0
+=================================== ============= ============ ============ ============= =============
+
+- For an input, the chip's path from its launching clock edge to the pin may take at most the input maximum,
+  measured against the reference, and must not change the pin before the reference (a minimum of 0).
+- For an output, the chip has the output maximum from the pin to its capturing register, its setup included,
+  and its hold must be met with no delay outside the block.
+- The `axil_` budgets count from the control clock's rising edge, that is from the core edges that `ctrl_phase`
+  marks, against a period of 1,778 ps.
+- In the functional mode `scan_en` is held at 0, so a scan input reaches no register, and the setup paths from
+  `scan_in` are false. That exception has its own constraint file in the hand-off, with its proof run by
+  `make scan-inputs`. Hold from `scan_in` is still checked.
+
+The partitions inside have budgets of their own (533 ps of the cycle outside each partition port). They are kept in
+the repository's budget table, to which `make check-budget-sdc` holds each partition's constraints, and they
+concern the chip only as part of the block's own timing.
+
+Pins that miss their budget on layout-4:
+
+======================================= ============================ ======================= =====================
+pins                                    miss                         corner                  make target
+======================================= ============================ ======================= =====================
+`cpl_ready`, into the completion        setup -23.4 ps               SS                      top sign-off
+queue's clock gate enable
+`cpl_data[58]`                          setup -15.4 ps               SS, flat                `make flat-timing`
+36 link inputs, into the slices'        hold -8.2 ps                 FF, flat                `make flat-timing`
+return and group-complete registers
+======================================= ============================ ======================= =====================
+
+Scan
+----
+
+`scan_mode` and `scan_en` must be held low in functional operation. In shift both are high, every chain shifts on
+`clk` at 100 MHz, and the budgets of the shift row above apply. Capture, with `scan_en` low and `scan_mode` high,
+has no constraints of its own in either mode.
+
+The block has 24 chains at its pins. The scan flops have only an inverted output, so a chain delivers its pattern
+inverted once for each flop. The lengths below were traced by `make check-scan` on the slice's layout-6, the
+sequencer's layout-2 and the top's layout-3 at commit 8207b78. The layouts of 7c5fca9 stitch the top's own chains
+by clock domain, and their chains have no committed trace yet.
+
+============= =============================== ============================= ==================================
+chains        through                         flops a chain                 inverting
+============= =============================== ============================= ==================================
+0 to 15       slice i, chains `4i` to `4i+3`  1,046                         none
+16 to 19      the sequencer                   2,167, 2,168, 2,168, 2,168    chain 16
+20 to 23      the top's own flops             1,171, 1,172, 1,171, 1,172    chains 20 and 22
+============= =============================== ============================= ==================================
+
+Where one of the top's chains passes between the core and control domains, a `DLLx1` lockup latch joins them.
+The flat timing of layout-4 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`, which
+are named for chain 23. In shift, `make flat-timing` on layout-4 passes, and the top's sign-off passes setup and
+hold in shift at every corner.
 
 Power
 -----
 
-- The block's grid ends in straps on M8 and M9, and its supply pins are the M9 straps. The chip feeds them from
-  above.
-- The static drop allowed inside the block is 3% of the supply on each rail, measured from feed points on its M9
-  straps. It is shared as 1.5% in the top's grid and 1.5% in each partition. The drop in the chip's own grid up to
-  those points is outside this share.
-- Each of the 18 SRAMs draws about 6 mW at full rate by its Liberty view, about 109 mW in all.
-- Standard-cell power at idle, with no descriptors and AXI4-Lite polling, is at most 15% of full load.
+The block has one supply domain. Its grid ends in straps on M8 (horizontal) and M9 (vertical), and its supply pins
+are the M9 straps. The chip's grid lands on them from above.
+
+========= ======== ========= ======= ======= ============ ============================== =====================
+net       layer    straps    width   pitch   first strap  span                           make target
+========= ======== ========= ======= ======= ============ ============================== =====================
+`VSS`     M9       17        1.6 um  21.6 um x 4.28 um    y 2.151 to 159.849 um          `make handoff`
+`VDD`     M9       17        1.6 um  21.6 um x 6.68 um    y 2.151 to 159.849 um          `make handoff`
+grid      M8       both nets 1.6 um  21.6 um                                             `make floorplan`
+========= ======== ========= ======= ======= ============ ============================== =====================
+
+The static drop allowed inside the block is 3% of the supply on each rail, measured from feed points on its M9
+straps. The drop in the chip's own grid up to those points is outside this share.
+
+================================= ============ ================ ============================================
+level                             share        at 0.70 V (TT)   measured
+================================= ============ ================ ============================================
+top grid, to each partition       1.5%         10.5 mV          1.22% on the top's layout-3 (5b7d3ed)
+each slice, from its pins         1.5%         10.5 mV          1.07% on the slice's layout-6 (dff2834)
+the sequencer, from its pins      1.5%         10.5 mV          0.59% on the sequencer's layout-2 (672f58f)
+a partition cell, in all          3%           21 mV
+================================= ============ ================ ============================================
+
+The measured shares are sign-off's ir check on those earlier layouts. On layouts 7, 3 and 4 the ir check passes
+at every level, and the committed excerpts give no figure.
+
+The IR drop check rests on the SRAMs drawing what they really draw. Each of the 18 SRAMs must draw at least 3 mW
+in the check, and nothing is added unless clock gating takes one below that. Its timing model charges about 6 mW
+at full rate.
+
+======================================== ============ ============ ============ ===========================
+run (typical corner, bench activity)     total        SRAMs        standard     make target
+                                                                   cells
+======================================== ============ ============ ============ ===========================
+`workload`, 2,048-cycle window           171.2 mW     111.3 mW     59.9 mW      `make idle-power`
+`idle`, 3,000-cycle window               9.4 mW       2.3 mW       7.1 mW       `make idle-power`
+======================================== ============ ============ ============ ===========================
+
+========================================== ============ ============ =============================================
+figure                                     value        limit        make target
+========================================== ============ ============ =============================================
+idle against full load, standard cells     11.88%       at most 15%  `make idle-power`
+least SRAM in sign-off's power run         5.969 mW     at least     `make sram-power`, on the top's layout-3
+                                                        3 mW         (5b7d3ed)
+========================================== ============ ============ =============================================
 
 Hand-off
 --------
 
-================================ ===================================================================================
-item                             contents
-================================ ===================================================================================
-GDS                              the top's layout with the partitions' layouts merged in, and the partitions'
-                                 abstracts beside it
-LEF                              the block's abstract: outline, pins and obstructions
-Liberty                          timing views at SS, typical and FF, each written in a session of its own
-netlist                          the top's netlist with the netlists of the partitions
-SPEF                             parasitics of each level at each corner
-SDC                              the block's constraints for `func` and `shift`
-budgets                          the port budgets above and the partition port budgets of the specification
-clock arrival table              arrivals at every partition clock port and SRAM clock pin, with each level's
-                                 flops' mean, at SS and FF
-================================ ===================================================================================
+================================ ======================================================= ===========================
+item                             contents                                                where
+================================ ======================================================= ===========================
+GDS                              the top's layout with the partitions' layouts merged in `make handoff`, listed in
+                                                                                         the manifest
+LEF                              the block's abstract (outline, pins and obstructions),  `make handoff`, committed
+                                 and each partition's abstract
+Liberty                          timing models at SS, TT and FF, each written in a       `make handoff`, committed
+                                 session of its own, with the `clk` pin's insertion as
+                                 the minimum and maximum clock tree paths
+netlist                          the netlist of each level                               `make handoff`, listed in
+                                                                                         the manifest
+SPEF                             parasitics of each level                                `make handoff`, listed in
+                                                                                         the manifest
+SDC                              the constraints of each level for `func` and `shift`,   `make handoff`, committed
+                                 which carry the pin budgets above, and the top's
+                                 functional scan exceptions
+partition budgets                the budget table of the partition ports                 repository only
+clock arrival table              arrivals at every partition clock port and SRAM clock   `make clock-table`, not
+                                 pin, with each level's flops' mean, at SS and FF        gathered
+manifest                         each file's size, hash, make target, layouts and the    `make handoff`, committed
+                                 commit that gathered it
+================================ ======================================================= ===========================
 
-The Liberty views are written from constraints with no driving cell on `clk`, so their arcs hold the block's own
-insertion alone and the chip adds its own clock driver once.
+`make handoff` does not gather the partition budget table or the clock arrival table. The committed excerpt of
+the clock table holds its verdict lines only, and the full arrival table is written by `make clock-table` at each
+run.
 
-Estimates
----------
+Estimates and open items
+------------------------
 
-These figures are estimates and are marked so wherever they appear:
+The SRAM `fakeregfile_128x64` has a typical timing view only, derated by 10% at SS and FF. Every figure that
+passes through an SRAM is therefore an estimate: its read and write timing inside the partitions, its power, the
+IR drop that it draws and the power totals above. The power figures rest on testbench activity at the typical
+corner.
 
-- the cell counts, the partition outlines and the die, until the first synthesis sets them again,
-- every figure that passes through an SRAM, that is its read and write timing, its power and the IR drop that it
-  causes, because `fakeregfile_128x64` has a typical view only and is derated by 10% at SS and FF,
-- the arrivals in the table above, which are budgets until the top is routed with the partitions in place,
-- the block's own share latency of 55 to 75 cycles, until the testbench measures it,
-- power and the idle ratio, which rest on testbench activity at the typical corner.
+The block is not signed off on these layouts. What stays open is listed in sign-off's pending list, with its
+figure, and in the checks below that are not on that list.
+
+======================================= =========================================================== ===============
+item                                    figure on layouts 7, 3 and 4                                make target
+======================================= =========================================================== ===============
+top's setup, sign-off                   -23.4 ps at SS, `cpl_ready` into a clock gate enable        top sign-off
+top's clock pin slew, sign-off          61.1 ps at TT against 60 ps on five completion registers    top sign-off
+top's signal slew, sign-off             339 ps against 320 ps into one wire                         top sign-off
+slice's die area, sign-off              6,735.8 um2 against 6,730 um2                               slice sign-off
+slice's capacitance and slew, sign-off  26.9 fF against 23.04 fF and 366 ps against 320 ps on one   slice sign-off
+                                        net
+flat timing, functional mode            setup -64.5 ps at SS inside the block, hold -8.2 ps at FF   `make
+                                        on 36 link inputs                                           flat-timing`
+port registers about their mean         top 34.6 ps at SS, each slice 23.2 ps, against 20 ps        `make
+                                                                                                    clock-table`
+hold buffers                            top 10.37% of standard-cell area, against under 10%         `make figures`
+timing models against their netlists    clock-to-output arcs outside 1% or 0.5 ps in eight of the   `make
+                                        nine models, 48 arcs missing from the top's                 check-liberty`
+partition port budgets                  20 groups flagged at SS and 10 at FF, first run, not yet    `make budgets`
+                                        read against their paths
+======================================= =========================================================== ===============
+
+The last two rows and the `cpl_data[58]` miss of the flat timing are not on the pending list. Until the timing
+models pass their check, the chip should take the clock-to-output arcs of the models as unconfirmed.
+
+Sources of the figures
+----------------------
+
+=================================== ========================================================== =================
+make target                         layouts read                                               commit of the run
+=================================== ========================================================== =================
+top sign-off, slice sign-off        top layout-4, slice layout-7, built at 7c5fca9             7c5fca9
+`make handoff`                      slice layout-7, sequencer layout-3, top layout-4, built    0acd864, with
+                                    at 7c5fca9, gathered as they stood                         local changes
+`make clock-table`                  as above                                                   74c6e61
+`make flat-timing`                  as above                                                   74c6e61
+`make figures`                      as above                                                   9804a44
+`make idle-power`                   as above                                                   7fafd6b
+`make budgets`                      as above                                                   2e9aa35
+`make check-liberty`                the hand-off views of the same layouts                     6f825fe
+`make check-scan`                   slice layout-6, sequencer layout-2, top layout-3           8207b78
+sign-off ir, `make sram-power`      slice layout-6, sequencer layout-2, top layout-3           as in each row
+=================================== ========================================================== =================
