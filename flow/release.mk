@@ -1,9 +1,10 @@
 # SIGN-OFF OF THE WHOLE BLOCK
 # make signoff builds every level from what is committed (each stage is redone only when its inputs' content
-# has changed, so from an empty build folder it builds everything), signs off the slice, the sequencer and
-# then the top with --record (the top's rebuilt check reads the hand-off folder, so that is gathered first), and then runs each of the project's own checks. It stops at the first failure: a
-# sign-off verdict of FAIL or ERROR, or an own check that fails. A verdict of OPEN, where every miss is on the
-# pending list, goes on. The start and end of each step go to $(BUILD)/signoff_steps.txt.
+# has changed, so from an empty build folder it builds everything) and gathers the hand-off folder, which the
+# top's rebuilt check reads. It then signs off the slice, the sequencer and the top with --record, and runs
+# each of the project's own checks. It stops at the first failure: a sign-off verdict of FAIL or ERROR, or an
+# own check that fails. A verdict of OPEN, where every miss is on the pending list, goes on. The start and end
+# of each step go to $(BUILD)/signoff_steps.txt.
 SIGNOFF_STEPS := $(BUILD)/signoff_steps.txt
 SIGNOFF_CHECKS := flat-timing clock-table figures idle-power sram-power scan-inputs check-scan check-four-state \
 	budgets check-liberty
