@@ -23,3 +23,24 @@ proc clock_sinks {} {
     }
     return [list $flops {}]
 }
+
+# LATE INPUTS
+# Hold repair keeps off the net of an input port with little setup slack left, so that a hold buffer goes in
+# front of the loads that need it and not in front of every load. A net that reaches a register directly is
+# left to the repair, since its register may need the buffer there. On the fifth layout a 138 ps hold buffer at
+# cpl_ready, there for cpl_taken_reg, cost the completion port register 131 ps of setup at SS.
+proc late_input_nets {slack_floor} {
+    set nets {}
+    foreach port [get_ports [all_inputs -no_clocks]] {
+        set slack [get_property [sta::get_port_pin_error port $port] slack_max]
+        if {![string is double -strict $slack] || $slack >= $slack_floor} continue
+        set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+        if {$net eq "NULL"} continue
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} { incr registers }
+        }
+        if {$registers == 0} { lappend nets [get_nets [$net getName]] }
+    }
+    return $nets
+}

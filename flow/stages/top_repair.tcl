@@ -104,7 +104,11 @@ estimate_parasitics -placement
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 unset_dont_use [get_lib_cells $hold_cells]
+set late_nets [late_input_nets 100]
+puts "hold repair keeps off [llength $late_nets] nets of late inputs: [join [lmap net $late_nets {get_full_name $net}]]"
+if {[llength $late_nets]} { set_dont_touch $late_nets }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 40
+if {[llength $late_nets]} { unset_dont_touch $late_nets }
 set_platform_dont_use
 detailed_placement -max_displacement $hold_displacement
 check_placement -verbose

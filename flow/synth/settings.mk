@@ -14,13 +14,12 @@ SYNTH_GATE_MIN := 8
 SYNTH_ADDER_MAP := +/choices/han-carlson.v
 
 # Registers that keep their load multiplexer in place of a clock gate, as comma-separated names of the wires
-# that they drive. The completion port register loads on cpl_ready, which arrives late from the west edge: as a
-# gate's enable it missed setup by 23.4 ps at SS on the top's fourth layout, since a gate is clocked ahead of
-# its registers by their leaf tree, and its 64 registers on that gate's own branch took 61.1 ps of clock slew
-# at TT. As a multiplexer select it is timed to the registers' own clock pins.
+# that they drive. None does now. The completion port register (cpl_data) was tried: its cpl_ready select then
+# fanned out to 61 registers placed about 150 um from the west pins and clocked 73 ps before the port mean, and
+# missed setup by 134 ps at SS after repair, against 23.4 ps on its clock gate's enable.
 SYNTH_UNGATED_cce_slice :=
 SYNTH_UNGATED_cce_seq :=
-SYNTH_UNGATED_volery_cce := cpl_data
+SYNTH_UNGATED_volery_cce :=
 
 # The sequencer's 42-bit line counters need ABC's SOP balancing to keep their carries at logarithmic depth.
 # The slice and the top meet the clock at synthesis with about 150 ps to spare under ABC's own delay script, and balancing

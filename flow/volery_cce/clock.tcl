@@ -14,8 +14,10 @@ set trunk_step 65.0
 set tap_buffer BUFx12_ASAP7_75t_SL
 
 # LEAF TREES
-# Below each tap the tree builder makes leaves of at most 12 sinks within 25 um, as in the partitions.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Below each tap the tree builder makes leaves of at most 12 sinks within 25 um, as in the partitions. A leaf
+# takes BUFx8 at the least: on the fourth layout a leaf of the completion queue's gate gave 61.1 ps of clock
+# pin slew at TT, against 60 ps.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set sink_cluster_size 12
 set sink_cluster_diameter 25
