@@ -78,3 +78,17 @@ layout-4,volery_cce,final,7c5fca9,-22.4,-22.4,1.8,,,402055,14406,repair after ro
 layout-7,cce_slice,signoff,7c5fca9,13.5,,4.0,,,,2532.2,SIGNOFF FAIL: die area 6735.8 um2 against 6730 (the outline follows the synthesized area, which the idle-power RTL changes raised); slew and capacitance on one net into stale_reg[1]/D (26.9 fF against 23.04)
 layout-3,cce_seq,signoff,7c5fca9,3.3,,8.4,,,,,SIGNOFF PASS (28 checks)
 layout-4,volery_cce,signoff,7c5fca9,-23.4,,1.8,,,,3416.8,SIGNOFF FAIL: setup -23.4 ps cpl_ready to clock_gate_1/ENA at SS; clock pin slew 61.1 ps at TT on 5 pins (cpl_data_reg[39]); one slew of 339 ps on wire2245/A; hand-off views not committed (rebuilt); the slice fails (levels)
+layout-9,cce_slice,place,1a7b1bc,32.6,0.0,-13.9,,,11694,2182,
+layout-9,cce_slice,cts,1a7b1bc,-95.6,-2965.7,-154.5,,,12280,2305,
+layout-9,cce_slice,repair,1a7b1bc,-35.3,-172.3,6.0,,,14430,2551,
+layout-9,cce_slice,global_route,1a7b1bc,-39.4,-203.0,3.1,,,14430,2551,
+layout-9,cce_slice,route,1a7b1bc,15.3,0.0,0.0,,,14482,2556,
+layout-9,cce_slice,final,1a7b1bc,18.9,0.0,5.2,,,91685,4747,repair after routing; cells and area count fill
+layout-4,cce_seq,place,1a7b1bc,69.0,0.0,-9.4,,,39425,5857,
+layout-4,cce_seq,cts,1a7b1bc,-134.1,-3943.0,-159.3,,,40760,6119,
+layout-4,cce_seq,repair,1a7b1bc,-9.0,-12.0,12.4,,,44958,6650,
+layout-4,cce_seq,global_route,1a7b1bc,-5.9,-20.9,9.2,,,44958,6650,
+layout-4,cce_seq,route,1a7b1bc,-4.3,-5.2,8.4,,,45119,6666,
+layout-4,cce_seq,final,1a7b1bc,0.4,0.0,8.9,,,216794,11469,repair after routing; cells and area count fill
+layout-9,cce_slice,signoff,1a7b1bc,17.7,,5.2,,,,2527.9,SIGNOFF PASS (28 checks); die 50.60 x 132.84 um (6721.4 um2) at the outline of RTL freeze; ECO design repair cleared the layout-7 capacitance miss
+layout-4,cce_seq,signoff,1a7b1bc,0.4,,9.6,,,,6621.5,SIGNOFF PASS (28 checks)
