@@ -182,8 +182,9 @@ if {[catch {
     set model_figures [dict merge [port_figures] [insertion_figures]]
 
     # NETLIST
-    # The level's functional constraints are read as the views read them, without driving cells and port
-    # budgets. A zero delay at every port takes the budgets' place.
+    # The level's functional constraints, with its scan-input exceptions where it has them, are read as the
+    # views read them, without driving cells and port budgets. A zero delay at every port takes the budgets'
+    # place.
     read_verilog $netlist
     link_design $level
     set dropped {set_driving_cell set_input_delay set_output_delay}
@@ -192,7 +193,7 @@ if {[catch {
         proc $command {args} {}
     }
     set ::clock_tree_built 1
-    read_sdc [mode_sdc $level func]
+    foreach file [mode_sdcs $level func] { read_sdc $file }
     foreach command $dropped {
         rename $command {}
         rename sdc_$command $command
