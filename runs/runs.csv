@@ -92,3 +92,11 @@ layout-4,cce_seq,route,1a7b1bc,-4.3,-5.2,8.4,,,45119,6666,
 layout-4,cce_seq,final,1a7b1bc,0.4,0.0,8.9,,,216794,11469,repair after routing; cells and area count fill
 layout-9,cce_slice,signoff,1a7b1bc,17.7,,5.2,,,,2527.9,SIGNOFF PASS (28 checks); die 50.60 x 132.84 um (6721.4 um2) at the outline of RTL freeze; ECO design repair cleared the layout-7 capacitance miss
 layout-4,cce_seq,signoff,1a7b1bc,0.4,,9.6,,,,6621.5,SIGNOFF PASS (28 checks)
+layout-6,volery_cce,place,6d33016,0.0,0.0,-9.2,,,18688,2589,
+layout-6,volery_cce,cts,6d33016,-462.2,-325474.8,-359.0,,,19941,2805,trunk and two-cell branch balance; before repair
+layout-6,volery_cce,repair,6d33016,-23.4,-51.6,1.3,,,26276,3476,hold repair kept off 496 late-input nets; 2570 hold buffers (7.55%)
+layout-6,volery_cce,global_route,6d33016,-87.0,-271.0,-21.6,,,26320,3479,
+layout-6,volery_cce,route,6d33016,0.0,0.0,-10.0,,,27367,3600,
+layout-6,volery_cce,final,6d33016,0.0,0.0,1.0,,,402628,14448,repair after routing; cells and area count fill; cpl_ready to clock_gate_1/ENA +9.8 ps
+layout-5,volery_cce,repair,3c88a68,-134.0,-7987.8,1.6,,,,,completion register on a load multiplexer (SYNTH_UNGATED cpl_data): cpl_ready -> cpl_data_reg[18]/D through a 138 ps hold buffer at the port; stopped at routing and dropped
+layout-8,cce_slice,repair,49a8290,-158.4,-9673.9,5.7,,,14569,2565,link input hold budget -35 ps: 1168 hold buffers; lnk_gc_hdr[9] -> u_gc/gc_hdr_q_reg[9]/D; ECO stopped on a timer assertion; dropped
