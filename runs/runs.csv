@@ -100,3 +100,4 @@ layout-6,volery_cce,route,6d33016,0.0,0.0,-10.0,,,27367,3600,
 layout-6,volery_cce,final,6d33016,0.0,0.0,1.0,,,402628,14448,repair after routing; cells and area count fill; cpl_ready to clock_gate_1/ENA +9.8 ps
 layout-5,volery_cce,repair,1a7b1bc,-134.0,-7987.8,1.6,,,,,completion register on a load multiplexer (SYNTH_UNGATED cpl_data): cpl_ready -> cpl_data_reg[18]/D through a 138 ps hold buffer at the port; stopped at routing and dropped
 layout-8,cce_slice,repair,49a8290,-158.4,-9673.9,5.7,,,14569,2565,link input hold budget -35 ps: 1168 hold buffers; lnk_gc_hdr[9] -> u_gc/gc_hdr_q_reg[9]/D; ECO stopped on a timer assertion; dropped
+layout-6,volery_cce,signoff,6d33016,0.0,,0.5,,,,3617.5,SIGNOFF PASS (30 checks) with the slice's layout-9 and the sequencer's layout-4; die 58113 um2; IR 1.18%; setup 0.0 ps is a lockup latch's borrowed time; the first run failed only on stale pending rows and on the rebuilt views before make handoff-record

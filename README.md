@@ -7,81 +7,81 @@ the local NoC. It is built in ASAP7 for a 1.125 GHz core clock (889 ps at SS, 0.
 partitions (`cce_slice`, `u_slice0` to `u_slice3`) and a sequencer partition (`cce_seq`, `u_seq`) under the top
 level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
 
-![Routed top level (layout-4): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final_wide.png)
+![Routed top level (layout-6): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final_wide.png)
 
-**The block is not signed off at the current commit.** Every level was rebuilt from an empty build folder at
-commit 7c5fca9 (slice `layout-7`, sequencer `layout-3`, top `layout-4`) with the closure changes of the flow
-(constraints with the scan exceptions in every stage, routed abstracts at the top, clock-aware scan stitching,
-enable buffers, the two-cell branch balance, the ECO hold mend to the margin) and three RTL changes for idle
-power (the intake's lines to the sequencer held at zero outside `dsc_valid`, the monitor's counts written only
-when they move, the slice's group-complete header and return tag captured only with their valid). Sign-off on
-those layouts (runs/runs.csv, runs/signoff.csv and runs/*/signoff_layout*.txt):
+Every level was built from an empty build folder: the slice's `layout-9` and the sequencer's `layout-4` at
+1a7b1bc, and the top's `layout-6` at 6d33016 (later commits change no input of those builds). **Every level has SIGNOFF PASS** on these layouts, the top with the rebuilt partitions in place and its hand-off views committed (runs/*/signoff_layout*.txt, runs/signoff.csv).
+Three targets stay **open**, each in signoff/pending with its best figure: the top's hold buffers (10.40% of its
+standard-cell area against under 10%), the top's port-register spread (42.0 ps against 20 ps), and flat timing
+across both levels (-3.5 ps setup, -5.7 ps hold). The hand-off Liberty views fail the project's own Liberty
+check on clock-to-output (below). runs/closure_layout6.rst gives the causes and the attempts.
 
-| level | sign-off | what fails |
+| level | layout, build commit | sign-off |
 |---|---|---|
-| `cce_seq` `layout-3` | **SIGNOFF PASS**, 28 checks | nothing |
-| `cce_slice` `layout-7` | FAIL | die area 6,735.8 um2 against 6,730 (the flow sizes the outline from the synthesized area, which the idle-power RTL changes raised past the frozen outline of 50.60 x 132.84 um); slew and capacitance on one net into `stale_reg[1]/D` (26.9 fF against 23.04 fF) |
-| `volery_cce` `layout-4` | FAIL | setup -23.4 ps at SS from `cpl_ready` to `clock_gate_1/ENA`; clock pin slew 61.1 ps at TT against 60 on 5 pins (`cpl_data_reg[39]`); one signal slew of 339 ps (`wire2245/A`); the hand-off views are not yet committed (`rebuilt`); the slice fails (`levels`) |
-
-On these layouts `make figures` gives hold buffers of 4.81% (slice), 4.74% (sequencer) and 10.37% (top, still
-over 10%) of standard-cell area, 5.76% over every level (runs/volery_cce/figures_layout4.txt). Idle power now
-passes at 11.88%. In the table below, rows that name `layout-7`, `layout-3` of the sequencer or `layout-4` come
-from the rebuilt layouts; the other rows still give the figures of the last signed-off layouts (slice `layout-6`,
-sequencer `layout-2`, top `layout-3`, sign-off at 5b7d3ed), which no longer match the RTL. Flat timing on the
-rebuilt layouts fails in the functional mode (setup -64.5 ps at SS, hold -8.2 ps at FF, runs/closure.rst). The
-top's hold buffers and the port registers' spread stay **open**, with every sign-off miss, in signoff/pending.
+| `cce_slice` | `layout-9`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_slice/signoff_layout9.txt) |
+| `cce_seq` | `layout-4`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_seq/signoff_layout4.txt) |
+| `volery_cce` | `layout-6`, 6d33016 | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout6.txt) |
 
 ## Targets and results
 
-Runs are rows of runs/runs.csv, and sign-off figures are in runs/signoff.csv. "Open" means that the run
-that measures the target has not been made on the frozen design.
+Runs are rows of runs/runs.csv, and sign-off figures are in runs/signoff.csv. Unless a row says otherwise, the
+layouts are those above.
 
-| target | limit | measured | run and commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| sign-off at every level | SIGNOFF PASS | PASS: slice 27 checks, sequencer 27, top 29 | slice `layout-6` at dff2834, sequencer `layout-2` at 672f58f (again at be79317), top `layout-3` at 5b7d3ed |
-| store throughput | at least 64 B a cycle | 64.00 B a cycle | bench `workload`, top sign-off `layout-3` |
-| load throughput | at least 64 B a cycle | 64.00 B a cycle | as above |
+| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS; top PASS (30 checks) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
+| store and load throughput | at least 64 B a cycle | 64 B a cycle each | bench `workload` in sign-off |
 | 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | as above |
 | group-complete to first load request | at most 16 cycles | 13 cycles | as above |
-| setup and hold in each partition, extracted, both modes, SS TT FF | no violation | slice +38.8 ps setup, +3.7 ps hold; sequencer +1.8 ps, +4.5 ps | slice `layout-6`, sequencer `layout-2` |
-| setup and hold at the top, on the partitions' views | no violation | 0.0 ps setup (a lockup latch's borrowed time), +3.0 ps hold at FF | top sign-off `layout-3` |
-| setup and hold flat across both levels | no violation | func: 0.0 ps setup and +3.5 ps hold at SS, +2.5 ps hold at FF; shift: +2.0 ps hold at FF | `make flat-timing` on `layout-3`, runs/top_frozen.rst |
-| core insertion, root to any clock pin | at most 595 ps | 519.2 ps at SS | `make clock-table` on `layout-3` |
-| control insertion | at most 714 ps | 475.8 ps at SS | as above |
-| core skew across both levels | at most 100 ps | 72.6 ps at SS, 55.8 ps at FF | as above |
-| port registers about their mean | within 20 ps (plan); 5% of the period (44.45 ps) in sign-off | top 34.6 ps at SS (**open**), slices 23.2 ps (**open**), sequencer 13.9 ps | `make clock-table` on `layout-7`, `layout-3`, `layout-4` at 7c5fca9 |
-| hold buffers | under 10% of standard-cell area | slice 4.81%, sequencer 4.74%, top 10.37% (**open**), 5.76% over every level | `make figures` on `layout-7`, `layout-3`, `layout-4` at 7c5fca9 |
-| idle power against full load | at most 15% | 11.88%: 7.12 mW against 59.89 mW of standard cells (was 15.85% on `layout-3`) | `make idle-power` on the routed `layout-4` at 7c5fca9 with parasitics, typical corner (runs/volery_cce/idle_power_layout4.txt) |
-| SLVT share of cells | at most 32% | 7.30% slice, 6.22% sequencer, 7.05% top | `make figures` on `layout-3` |
-| utilization at the start | 53% per partition | 53.0% slice, 52.6% sequencer (placement) | `make figures` on `layout-3` |
+| setup and hold in each partition, extracted, both modes | no violation | slice +17.7 ps setup, +5.2 ps hold; sequencer +0.4 ps, +9.6 ps | partition sign-off |
+| setup and hold at the top, on the partitions' views | no violation | 0.0 ps setup at SS (a lockup latch's borrowed time), +0.5 ps hold at FF in shift, +0.9 ps in func | top sign-off |
+| setup and hold flat across both levels | no violation | func: -3.5 ps setup at SS (`cpl_data_reg[51]` to `cpl_data[51]`), -5.7 ps hold at FF on 7 link inputs; shift: SS passes, -2.5 ps hold at FF on 4 link inputs (**open**) | `make flat-timing`, runs/volery_cce/flat_timing_layout6.txt |
+| core insertion, root to any clock pin | at most 595 ps | 535.6 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout6.txt |
+| control insertion | at most 714 ps | 507.3 ps at SS | as above |
+| core skew across both levels | at most 100 ps | 77.2 ps at SS | as above |
+| port registers about their mean | within 20 ps (plan); 44.45 ps in sign-off | top 42.0 ps at SS (**open**), slices 25.2 ps (**open**), sequencer 13.8 ps | as above |
+| SRAM clock pins | at or before their level's flop mean | all 36 | as above |
+| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 10.40% (**open**), 5.64% over every level | `make figures`, runs/volery_cce/figures_layout6.txt; by class in runs/volery_cce/hold_classes.txt |
+| idle power against full load | at most 15% | 11.63%: 6.96 mW against 59.85 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout6.txt |
+| SLVT share of cells | at most 32% | 8.47% slice, 6.66% sequencer, 6.66% top | `make figures` |
+| utilization at the start | 53% per partition | 53.1% slice, 52.6% sequencer | as above |
 | channels between partitions | at most 12 um | 10.46 to 10.57 um | as above |
-| static IR drop | 1.5% per level, 3% per rail | slice 1.07%, sequencer 0.59%, top 1.22% | sign-off `ir`, `layout-6`, `layout-2`, `layout-3` |
-| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power` on `layout-3` |
-| size against the estimate of 118,000 cells | estimate | 92,841 synthesized (slice 10,421 x 4, sequencer 38,746, top 12,411 of its own); 121,875 placed cells over every level | synthesis at 6ee3400; `make figures` on `layout-3` |
-| coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.4% of branches | top sign-off `layout-3` |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 17, slice 29 and 19, sequencer 28 and 17 | top sign-off `layout-3`, partition sign-offs |
+| die area at the outline of RTL freeze | slice 6,730, sequencer 12,920, top 58,200 um2 | slice 6,721.4 (50.60 x 132.84 um), sequencer 12,905, top 58,113 | sign-off `goals` |
+| static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59%, top 1.18% | sign-off `ir` |
+| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power` |
+| size against the estimate of 118,000 cells | estimate | 118,700 placed cells over every level; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
+| coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.4% of branches | top sign-off |
+| scan shift through every chain | every chain | slice 4, sequencer 4, top 24 chains (30,093 flops with the partitions) pass | `make check-scan` |
+| four-state reset simulation | no control output unknown | pass | `make check-four-state` |
+| scan-input false paths | proved | pass | `make scan-inputs` |
 
 Figures that pass through an SRAM, that is its read and write timing, its power, the IR drop that it draws and
 the power totals, rest on the SRAM's typical-only view (with 10% derates for the slow and fast corners) and are
 estimates.
 
-Sizes differ from the plan's estimates: the slice is about 10,400 cells against 22,000 even at the largest tag
+Sizes differ from the plan's estimates: the slice is about 10,500 cells against 22,000 even at the largest tag
 count (96, the value now set), and the sequencer about 39,000 against 20,000. runs/synthesis.rst gives the causes.
 
 ## Closed and open
 
-Closed: the specification, interface and partition documents, the design review table with the second pass over
-the plan, the protocol and pipeline models, the reference model, the full RTL and its freeze, the testbench with
-its twelve runs and two extra runs, the mutant bars at every level, coverage in CI, the scan shift and four-state
-simulations, the constraints of every level and mode, every level's layout, GDS and hand-off views, sign-off of
-every level (SIGNOFF PASS), flat timing in both modes at SS and FF, the clock arrival table's insertion and skew
-targets, SRAM power, and the SLVT, utilization and channel targets.
+Closed: the specification, interface and partition documents, the design review table, the protocol and
+pipeline models, the reference model, the RTL, the testbench with its twelve runs and two extra runs, the mutant
+bars at every level, the scan shift and four-state simulations, the constraints of every level and mode, every
+level's layout and GDS, sign-off of every level (SIGNOFF PASS), the hand-off views, idle power, SRAM power, insertion and skew, and
+the SLVT, utilization, channel and die-area targets.
 
-Open, each with its figure in signoff/pending:
+Open:
 
-- idle power, 15.85% against 15%;
-- the top's hold buffers, 12.69% of its standard-cell area against 10%;
-- the top's port registers, 37.0 ps about their mean at SS against 20 ps.
+- the top's hold buffers, 10.40% against under 10% (signoff/pending);
+- the top's port registers, 42.0 ps about their mean at SS against 20 ps, and the slices' 25.2 ps
+  (signoff/pending);
+- flat timing (signoff/pending). The hold misses are on link inputs: the partitions' Liberty views carry no
+  derate in their hold arcs, so the top reads a slice's input hold about 15 ps better than flat timing does;
+- the hand-off Liberty views' clock-to-output arcs, up to 5.7 ps optimistic at 4 fF on the slice
+  (`make check-liberty`, runs/liberty_layout6.txt), because write_timing_model keeps the output wire's delay
+  at its unloaded value;
+- make budgets flags 19 port groups at SS (runs/budgets_layout6.txt); no budget was changed;
+- `make signoff` has not been run end to end from an empty build folder, and no release run was made.
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
 (constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off and the flat timing read that
@@ -122,6 +122,7 @@ on every level.
 | `make idle-power` | idle against full-load standard-cell power, from gate-level runs of the routed levels |
 | `make sram-power` | the power of every SRAM in sign-off's power run, at least 3 mW each |
 | `make model` | runs the Murphi models (about 8 minutes) |
+| `make signoff` | builds every level, gathers the hand-off folder, signs off each level with `--record` and runs the project's own checks, stopping at the first failure |
 | `make picture` | renders the placed top level for this page |
 | `make pictures` | each level's routed layout 1,200 pixels wide, runs/LEVEL/final_wide.png, and its clock tree over the floorplan, runs/LEVEL/clock_tree.png |
 
@@ -133,7 +134,7 @@ before it:
 
     signoff run signoff/cce_slice.toml --out build/so_cce_slice
     signoff run signoff/cce_seq.toml --out build/so_cce_seq
-    signoff run signoff/volery_cce.toml --out build/so_top
+    signoff run signoff/volery_cce.toml --out build/so_volery_cce
 
 ## Layout of the repository
 
