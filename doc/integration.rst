@@ -8,8 +8,9 @@ its west side. The behaviour at every pin is given in *Volery-CCE interface*. Th
 needs to place, clock, reset, time, test and power each instance.
 
 Every figure below names the make target that produced it. Unless a row says otherwise, the figures come from the
-slice's layout-7, the sequencer's layout-3 and the top's layout-4, all built at commit 7c5fca9. The commit at which
-each check read those layouts is listed under Sources of the figures at the end. A rebuild at a later commit will
+slice's layout-9 and the sequencer's layout-4, both built at commit 1a7b1bc, and the top's layout-6, built at commit
+6d33016. Every level has SIGNOFF PASS on these layouts. The commit at which each check read those layouts, where
+its record gives one, is listed under Sources of the figures at the end. A rebuild at a later commit will
 replace them, and the tables are arranged so that each figure can be replaced in place.
 
 Outline and pins
@@ -18,15 +19,14 @@ Outline and pins
 ============================= ========================= ===================================================
 item                          value                     source
 ============================= ========================= ===================================================
-outline                       358.83 x 162.00 um        abstract ``volery_cce.lef``, `make handoff`
+outline                       358.72 x 162.00 um        abstract ``volery_cce.lef``, `make handoff`
 frozen outline                358.72 x 162.00 um        specification, section RTL freeze
 signal pins                   3,209                     abstract, `make handoff`
 supply pins                   `VDD`, `VSS`, on M9       abstract, `make handoff`
 ============================= ========================= ===================================================
 
-The outline of layout-4 is 0.11 um wider than the frozen one, because the slice's layout-7 came out 50.71 um
-wide against its frozen 50.60 um. Sign-off's pending list carries that miss, and the flow now holds the slice at
-its frozen outline.
+The outline of the top's layout-6 is the frozen one. The flow holds the slice at its frozen outline, and the slice's
+layout-9 is 50.60 x 132.84 um.
 
 Pins stand on the outline and reach 0.192 um into it. Positions are measured along the edge from the south-west
 corner.
@@ -34,16 +34,16 @@ corner.
 ======== ====== ======= ============================== =========================================================
 edge     layer  pins    position (um)                  what
 ======== ====== ======= ============================== =========================================================
-north    M5     430     16.14 to 66.83                 `lnk0_`, above slice 0
-north    M5     430     77.20 to 127.88                `lnk1_`, above slice 1
-north    M5     430     245.96 to 296.65               `lnk2_`, above slice 2
-north    M5     430     307.02 to 357.71               `lnk3_`, above slice 3
-south    M5     4 x 128 16.14 to 40.96, 77.20 to       `noc_rdata[128*i+127:128*i]`, under the west half of
-                        102.01, 245.96 to 270.78,      slice i
-                        307.02 to 331.84
-south    M5     4 x 128 42.01 to 66.83, 103.07 to      `noc_wr_data[128*i+127:128*i]`, under the east half of
-                        127.88, 271.84 to 296.65,      slice i
-                        332.89 to 357.71
+north    M5     430     16.14 to 66.68                 `lnk0_`, above slice 0
+north    M5     430     77.20 to 127.74                `lnk1_`, above slice 1
+north    M5     430     245.96 to 296.51               `lnk2_`, above slice 2
+north    M5     430     307.02 to 357.56               `lnk3_`, above slice 3
+south    M5     4 x 128 16.14 to 40.91, 77.20 to       `noc_rdata[128*i+127:128*i]`, under the west half of
+                        101.96, 245.96 to 270.73,      slice i
+                        307.02 to 331.79
+south    M5     4 x 128 41.96 to 66.68, 103.02 to      `noc_wr_data[128*i+127:128*i]`, under the east half of
+                        127.74, 271.79 to 296.51,      slice i
+                        332.84 to 357.56
 south    M5     102     138.25 to 235.36               the other `noc_` pins, under the sequencer
 west     M4     50      6.20 to 20.12                  `scan_`
 west     M4     196     22.19 to 79.98                 `desc_`, `cpl_`
@@ -59,7 +59,7 @@ Placing four instances
 - The block was built and timed in orientation R0 only. Link pins face north, toward the link controllers,
   and the link budget assumes that those controllers sit at the die edge.
 - The four instances share one abstract, one set of timing models and one GDS.
-- The abstract obstructs every layer from M1 to M9, and the threshold-voltage layers, over x 0 to 357.75 um and
+- The abstract obstructs every layer from M1 to M9, and the threshold-voltage layers, over x 0 to 357.64 um and
   y 0 to 162 um. That is the whole outline apart from a strip of 1.08 um along the east edge, which carries no
   obstruction in the abstract. The block routes its signals up to M7 and its grid on M8 and M9, so no layer over
   it is left to the chip. Chip wires between planes must go around the instances.
@@ -80,14 +80,14 @@ written with no driving cell on `clk`, so the chip adds its own clock driver onc
 =============================================== ========== ========== ========== ======== =====================
 figure                                          SS         TT         FF         limit    make target
 =============================================== ========== ========== ========== ======== =====================
-earliest sink, model's minimum path (rise)      469.2 ps   367.5 ps   304.7 ps            `make handoff`
-latest sink, model's maximum path (rise)        562.9 ps   431.7 ps   380.5 ps            `make handoff`
-latest core sink, flat routed timing            563.0 ps              376.7 ps   595 ps   `make clock-table`
-latest control sink, flat routed timing         510.9 ps              340.9 ps   714 ps   `make clock-table`
-core skew across both levels                    79.2 ps               63.9 ps    100 ps   `make clock-table`
-mean of the top's 2,915 core port registers     519.5 ps              351.1 ps            `make clock-table`
-mean of the top's 51 control port registers     506.5 ps              330.3 ps            `make clock-table`
-`clk` pin capacitance                           2.79 fF    2.99 fF    3.29 fF             `make handoff`
+earliest sink, model's minimum path (rise)      445.1 ps   360.7 ps   304.1 ps            `make handoff`
+latest sink, model's maximum path (rise)        534.9 ps   421.5 ps   370.6 ps            `make handoff`
+latest core sink, flat routed timing            535.6 ps              368.0 ps   595 ps   `make clock-table`
+latest control sink, flat routed timing         507.3 ps              330.0 ps   714 ps   `make clock-table`
+core skew across both levels                    77.2 ps               56.1 ps    100 ps   `make clock-table`
+mean of the top's 2,915 core port registers     500.5 ps              340.6 ps            `make clock-table`
+mean of the top's 51 control port registers     500.9 ps              325.7 ps            `make clock-table`
+`clk` pin capacitance                           2.80 fF    3.00 fF    3.30 fF             `make handoff`
 =============================================== ========== ========== ========== ======== =====================
 
 The flat routed timing is read at SS and FF only, so the TT column comes from the typical timing model alone. The
@@ -180,17 +180,22 @@ The partitions inside have budgets of their own (533 ps of the cycle outside eac
 the repository's budget table, to which `make check-budget-sdc` holds each partition's constraints, and they
 concern the chip only as part of the block's own timing.
 
-Pins that miss their budget on layout-4:
+Pins that miss their budget in the flat timing on the top's layout-6:
 
 ======================================= ============================ ======================= =====================
-pins                                    miss                         corner                  make target
+pins                                    miss                         corner and mode         make target
 ======================================= ============================ ======================= =====================
-`cpl_ready`, into the completion        setup -23.4 ps               SS                      top sign-off
-queue's clock gate enable
-`cpl_data[58]`                          setup -15.4 ps               SS, flat                `make flat-timing`
-36 link inputs, into the slices'        hold -8.2 ps                 FF, flat                `make flat-timing`
-return and group-complete registers
+`cpl_data[51]`, from its port register  setup -3.5 ps                SS, flat, `func`        `make flat-timing`
+7 link inputs                           hold -5.7 ps, into the       FF, flat, `func`        `make flat-timing`
+                                        slices' return and
+                                        group-complete registers
+4 link inputs (worst `lnk2_rsp_valid`)  hold -2.5 ps                 FF, flat, `shift`       `make flat-timing`
 ======================================= ============================ ======================= =====================
+
+The top's sign-off passes on all of these pins. The top alone reads `cpl_data[51]` at +8.3 ps. It also reads a
+slice's input hold about 15 ps better than the flat timing does, because the partitions' timing models carry no
+derate in their hold arcs. The setup miss of the top's layout-4 from `cpl_ready` into the completion queue's
+clock gate enable is closed, at +9.8 ps at SS in the flow's final report of the top's layout-6.
 
 Scan
 ----
@@ -201,8 +206,8 @@ has no constraints of its own in either mode.
 
 The block has 24 chains at its pins. The scan flops have only an inverted output, so a chain delivers its pattern
 inverted once for each flop. The lengths below were traced by `make check-scan` on the slice's layout-6, the
-sequencer's layout-2 and the top's layout-3 at commit 8207b78. The layouts of 7c5fca9 stitch the top's own chains
-by clock domain, and their chains have no committed trace yet.
+sequencer's layout-2 and the top's layout-3 at commit 8207b78. The layouts now signed off stitch the top's own
+chains by clock domain, as those of 7c5fca9 did, and their chains have no committed trace yet.
 
 ============= =============================== ============================= ==================================
 chains        through                         flops a chain                 inverting
@@ -213,9 +218,9 @@ chains        through                         flops a chain                 inve
 ============= =============================== ============================= ==================================
 
 Where one of the top's chains passes between the core and control domains, a `DLLx1` lockup latch joins them.
-The flat timing of layout-4 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`, which
-are named for chain 23. In shift, `make flat-timing` on layout-4 passes, and the top's sign-off passes setup and
-hold in shift at every corner.
+The flat timing on the top's layout-6 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
+which are named for chain 23. In shift, `make flat-timing` on these layouts passes at SS and misses hold by 2.5 ps
+at FF on four link inputs (see Port timing), and the top's sign-off passes setup and hold in shift at every corner.
 
 Power
 -----
@@ -237,14 +242,13 @@ straps. The drop in the chip's own grid up to those points is outside this share
 ================================= ============ ================ ============================================
 level                             share        at 0.70 V (TT)   measured
 ================================= ============ ================ ============================================
-top grid, to each partition       1.5%         10.5 mV          1.22% on the top's layout-3 (5b7d3ed)
-each slice, from its pins         1.5%         10.5 mV          1.07% on the slice's layout-6 (dff2834)
-the sequencer, from its pins      1.5%         10.5 mV          0.59% on the sequencer's layout-2 (672f58f)
+top grid, to each partition       1.5%         10.5 mV          1.18% on the top's layout-6 (6d33016)
+each slice, from its pins         1.5%         10.5 mV          1.03% on the slice's layout-9 (1a7b1bc)
+the sequencer, from its pins      1.5%         10.5 mV          0.59% on the sequencer's layout-4 (1a7b1bc)
 a partition cell, in all          3%           21 mV
 ================================= ============ ================ ============================================
 
-The measured shares are sign-off's ir check on those earlier layouts. On layouts 7, 3 and 4 the ir check passes
-at every level, and the committed excerpts give no figure.
+The measured shares come from sign-off's ir check of each level on the layouts now signed off.
 
 The IR drop check rests on the SRAMs drawing what they really draw. Each of the 18 SRAMs must draw at least 3 mW
 in the check, and nothing is added unless clock gating takes one below that. Its timing model charges about 6 mW
@@ -254,16 +258,16 @@ at full rate.
 run (typical corner, bench activity)     total        SRAMs        standard     make target
                                                                    cells
 ======================================== ============ ============ ============ ===========================
-`workload`, 2,048-cycle window           171.2 mW     111.3 mW     59.9 mW      `make idle-power`
-`idle`, 3,000-cycle window               9.4 mW       2.3 mW       7.1 mW       `make idle-power`
+`workload`, 2,048-cycle window           171.1 mW     111.3 mW     59.9 mW      `make idle-power`
+`idle`, 3,000-cycle window               9.3 mW       2.3 mW       7.0 mW       `make idle-power`
 ======================================== ============ ============ ============ ===========================
 
 ========================================== ============ ============ =============================================
 figure                                     value        limit        make target
 ========================================== ============ ============ =============================================
-idle against full load, standard cells     11.88%       at most 15%  `make idle-power`
-least SRAM in sign-off's power run         5.969 mW     at least     `make sram-power`, on the top's layout-3
-                                                        3 mW         (5b7d3ed)
+idle against full load, standard cells     11.63%       at most 15%  `make idle-power`
+least SRAM in sign-off's power run         5.969 mW     at least     `make sram-power`
+                                                        3 mW
 ========================================== ============ ============ =============================================
 
 Hand-off
@@ -293,9 +297,10 @@ manifest                         each file's size, hash, make target, layouts an
                                  commit that gathered it
 ================================ ======================================================= ===========================
 
-`make handoff` does not gather the partition budget table or the clock arrival table. The committed excerpt of
-the clock table holds its verdict lines only, and the full arrival table is written by `make clock-table` at each
-run.
+`make handoff` does not gather the partition budget table or the clock arrival table. `make clock-table` writes
+the arrival table at each run, with the early, middle and late arrival of every partition clock port and SRAM
+clock pin and the spread of each group of port registers, and its table from the layouts above is kept in the
+repository.
 
 Estimates and open items
 ------------------------
@@ -305,47 +310,50 @@ passes through an SRAM is therefore an estimate: its read and write timing insid
 IR drop that it draws and the power totals above. The power figures rest on testbench activity at the typical
 corner.
 
-The block is not signed off on these layouts. What stays open is listed in sign-off's pending list, with its
-figure, and in the checks below that are not on that list.
+Every level has SIGNOFF PASS on these layouts: the slice and the sequencer on 28 checks each, and the top on 30
+with both partitions in place. The sign-off misses of the earlier layouts (the top's setup into a clock gate
+enable, its clock pin slew and one signal slew, and the slice's die area, capacitance and slew on one net) are
+closed. What stays open is listed in sign-off's pending list, with its figure, and in the checks below that are
+not on that list.
 
 ======================================= =========================================================== ===============
-item                                    figure on layouts 7, 3 and 4                                make target
+item                                    figure on layouts 9, 4 and 6                                make target
 ======================================= =========================================================== ===============
-top's setup, sign-off                   -23.4 ps at SS, `cpl_ready` into a clock gate enable        top sign-off
-top's clock pin slew, sign-off          61.1 ps at TT against 60 ps on five completion registers    top sign-off
-top's signal slew, sign-off             339 ps against 320 ps into one wire                         top sign-off
-slice's die area, sign-off              6,735.8 um2 against 6,730 um2                               slice sign-off
-slice's capacitance and slew, sign-off  26.9 fF against 23.04 fF and 366 ps against 320 ps on one   slice sign-off
-                                        net
-flat timing, functional mode            setup -64.5 ps at SS inside the block, hold -8.2 ps at FF   `make
-                                        on 36 link inputs                                           flat-timing`
-port registers about their mean         top 34.6 ps at SS, each slice 23.2 ps, against 20 ps        `make
+flat timing, functional mode            setup -3.5 ps at SS, `cpl_data_reg[51]` to the              `make
+                                        `cpl_data[51]` output, hold -5.7 ps at FF on 7 link inputs  flat-timing`
+flat timing, shift                      hold -2.5 ps at FF on 4 link inputs, SS passes              `make
+                                                                                                    flat-timing`
+port registers about their mean         top 42.0 ps at SS, each slice 25.2 ps, against 20 ps        `make
                                                                                                     clock-table`
-hold buffers                            top 10.37% of standard-cell area, against under 10%         `make figures`
-timing models against their netlists    clock-to-output arcs outside 1% or 0.5 ps in eight of the   `make
-                                        nine models, 48 arcs missing from the top's                 check-liberty`
-partition port budgets                  20 groups flagged at SS and 10 at FF, first run, not yet    `make budgets`
-                                        read against their paths
+hold buffers                            top 10.40% of standard-cell area, against under 10%         `make figures`
+timing models against their netlists    clock-to-output arcs up to 5.7 ps optimistic at 4 fF,       `make
+                                        outside 1% or 0.5 ps in six of the nine models, no arc      check-liberty`
+                                        missing
+partition port budgets                  19 flags at SS (15 port groups) and 9 at FF, read only for  `make budgets`
+                                        the slice's link-input hold, no budget changed
 ======================================= =========================================================== ===============
 
-The last two rows and the `cpl_data[58]` miss of the flat timing are not on the pending list. Until the timing
-models pass their check, the chip should take the clock-to-output arcs of the models as unconfirmed.
+The last two rows are not on the pending list. Until the timing models pass their check, the chip should take
+the clock-to-output arcs of the models as unconfirmed.
 
 Sources of the figures
 ----------------------
 
-=================================== ========================================================== =================
-make target                         layouts read                                               commit of the run
-=================================== ========================================================== =================
-top sign-off, slice sign-off        top layout-4, slice layout-7, built at 7c5fca9             7c5fca9
-`make handoff`                      slice layout-7, sequencer layout-3, top layout-4, built    0acd864, with
-                                    at 7c5fca9, gathered as they stood                         local changes
-`make clock-table`                  as above                                                   74c6e61
-`make flat-timing`                  as above                                                   74c6e61
-`make figures`                      as above                                                   9804a44
-`make idle-power`                   as above                                                   7fafd6b
-`make budgets`                      as above                                                   2e9aa35
-`make check-liberty`                the hand-off views of the same layouts                     6f825fe
-`make check-scan`                   slice layout-6, sequencer layout-2, top layout-3           8207b78
-sign-off ir, `make sram-power`      slice layout-6, sequencer layout-2, top layout-3           as in each row
-=================================== ========================================================== =================
+====================================== ======================================================= =================
+make target                            layouts read                                            commit of the run
+====================================== ======================================================= =================
+sign-off and its ir check, every level slice layout-9 and sequencer layout-4, built at         not recorded
+                                       1a7b1bc, top layout-6, built at 6d33016
+`make handoff`                         as above, gathered as they stood                        a6f435e
+`make clock-table`                     as above                                                77a3c1c, with
+                                                                                               local changes
+`make flat-timing`                     as above                                                6d33016
+`make figures`                         as above                                                not recorded
+`make idle-power`, `make sram-power`   as above                                                not recorded
+`make budgets`                         as above                                                not recorded
+`make check-liberty`                   the hand-off views of the same layouts                  not recorded
+`make check-scan`                      slice layout-6, sequencer layout-2, top layout-3        8207b78
+====================================== ======================================================= =================
+
+Where the commit is not recorded, the run's record names its layouts but not the commit of the checkout. Later
+commits change no input of the layouts' builds.

@@ -90,8 +90,8 @@ layout-4,cce_seq,repair,1a7b1bc,-9.0,-12.0,12.4,,,44958,6650,
 layout-4,cce_seq,global_route,1a7b1bc,-5.9,-20.9,9.2,,,44958,6650,
 layout-4,cce_seq,route,1a7b1bc,-4.3,-5.2,8.4,,,45119,6666,
 layout-4,cce_seq,final,1a7b1bc,0.4,0.0,8.9,,,216794,11469,repair after routing; cells and area count fill
-layout-9,cce_slice,signoff,1a7b1bc,17.7,,5.2,,,,2527.9,SIGNOFF PASS (28 checks); die 50.60 x 132.84 um (6721.4 um2) at the outline of RTL freeze; ECO design repair cleared the layout-7 capacitance miss
-layout-4,cce_seq,signoff,1a7b1bc,0.4,,9.6,,,,6621.5,SIGNOFF PASS (28 checks)
+layout-9,cce_slice,signoff,1a7b1bc,17.7,,5.2,,,,2527.9,SIGNOFF PASS (28 checks); die 50.60 x 132.84 um (6721.4 um2) at the outline of RTL freeze; ECO design repair cleared the layout-7 capacitance miss; IR 1.03%
+layout-4,cce_seq,signoff,1a7b1bc,0.4,,9.6,,,,6621.5,SIGNOFF PASS (28 checks); IR 0.59%
 layout-6,volery_cce,place,6d33016,0.0,0.0,-9.2,,,18688,2589,
 layout-6,volery_cce,cts,6d33016,-462.2,-325474.8,-359.0,,,19941,2805,trunk and two-cell branch balance; before repair
 layout-6,volery_cce,repair,6d33016,-23.4,-51.6,1.3,,,26276,3476,hold repair kept off 496 late-input nets; 2570 hold buffers (7.55%)
