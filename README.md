@@ -14,7 +14,7 @@ Every level was built from an empty build folder: the slice's `layout-9` and the
 Three targets stay **open**, each in signoff/pending with its best figure: the top's hold buffers (10.40% of its
 standard-cell area against under 10%), the top's port-register spread (42.0 ps against 20 ps), and flat timing
 across both levels (-3.5 ps setup, -5.7 ps hold). The hand-off Liberty views fail the project's own Liberty
-check on clock-to-output (below). runs/closure_layout6.rst gives the causes and the attempts.
+check on clock-to-output, and make budgets flags 19 port groups; both stand in signoff/pending too. runs/closure_layout6.rst gives the causes and the attempts.
 
 | level | layout, build commit | sign-off |
 |---|---|---|
