@@ -98,7 +98,7 @@ STAGE_SCRIPTS_repair := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl
 STAGE_SCRIPTS_route := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl route.tcl)
 STAGE_SCRIPTS_eco := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl eco.tcl)
 STAGE_SCRIPTS_final := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl finish.tcl stream.py)
-STAGE_SCRIPTS_views := $(addprefix flow/stages/,load.tcl views.tcl)
+STAGE_SCRIPTS_views := $(addprefix flow/stages/,load.tcl view_tables.tcl views.tcl)
 
 # CLOCK TREE
 .PHONY: $(addprefix cts-,$(PARTITIONS))
@@ -184,7 +184,7 @@ STAGE_SCRIPTS_top_route := $(addprefix flow/stages/,load.tcl top_level.tcl repor
 STAGE_SCRIPTS_top_eco := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_eco.tcl)
 STAGE_SCRIPTS_top_final := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_finish.tcl \
 	stream.py merge.py)
-STAGE_SCRIPTS_top_views := $(addprefix flow/stages/,load.tcl top_level.tcl top_views.tcl)
+STAGE_SCRIPTS_top_views := $(addprefix flow/stages/,load.tcl top_level.tcl view_tables.tcl top_views.tcl)
 TOP_GDS := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
 TOP_HANDOFF := $(BUILD)/volery_cce/views
 

@@ -17,9 +17,9 @@ set name ${level}_$corner
 
 # TOLERANCE
 # A model figure may differ from the netlist's by 1% or 0.5 ps, whichever is larger: the bar that sign-off
-# sets for a rebuilt Liberty. Setup, hold and insertion are written from this netlist, its parasitics and
-# its slews at this corner, so they differ only by rounding. Clock-to-output comes from a load table that
-# moves the driver's delay with the load and keeps the output wire's delay fixed.
+# sets for a rebuilt Liberty. Setup, hold, insertion and the clock-to-output tables are measured on this
+# netlist with its parasitics and its slews at this corner when the views are written, so they differ only by
+# rounding and by the interpolation between table loads.
 proc allowed {figure} {
     return [expr {max(0.5, 0.01 * abs($figure))}]
 }
@@ -51,8 +51,9 @@ proc input_slews {} {
 }
 
 # MEASUREMENT
-# Every figure is taken from the edge at the clock port, with the port's input delay at zero and no derate,
-# as the model is written. The chip adds its own uncertainty and derates to the model.
+# Every figure is taken from the edge at the clock port, with the port's input delay at zero, as the model is
+# written: setup and hold with the level's derates, the rest without. The chip adds its own uncertainty, and
+# its derates to the delay arcs.
 proc time_ps {value} {
     return [sta::time_sta_ui $value]
 }
@@ -207,10 +208,16 @@ if {[catch {
     }
     set_propagated_clock [all_clocks]
     input_slews
-    unset_timing_derate
     read_spef $parasitics
     set_context
+    # Setup and hold carry the level's derates, since a timing check takes no derate where the model is used;
+    # clock-to-output and insertion are taken without them, since the chip derates those arcs itself.
+    set derated [port_figures]
+    unset_timing_derate
     set netlist_figures [dict merge [port_figures] [insertion_figures]]
+    dict for {key value} $derated {
+        if {[lindex $key 0] in {setup hold}} { dict set netlist_figures $key $value }
+    }
 } message]} {
     say "liberty check $name: CANNOT RUN: $message"
     exit 1

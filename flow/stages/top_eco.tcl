@@ -39,11 +39,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 }
 unset_dont_use [get_lib_cells $hold_cells]
-set late_nets [late_input_nets 100]
-puts "hold repair keeps off [llength $late_nets] nets of late inputs: [join [lmap net $late_nets {get_full_name $net}]]"
-if {[llength $late_nets]} { set_dont_touch $late_nets }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning -max_buffer_percent 40
-if {[llength $late_nets]} { unset_dont_touch $late_nets }
+repair_top_hold 0 -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning -max_buffer_percent 40
 
 # Repair can leave a few hold endpoints (RSZ-0064). Each takes a hold buffer of its own at the pin, a
 # partition's pin included.

@@ -97,18 +97,15 @@ detailed_placement -max_displacement $hold_displacement
 estimate_parasitics -placement
 
 # HOLD
-# Hold is repaired at both corners with a margin. The hold buffers are barred elsewhere and freed for this
+# Hold is repaired at both corners with a margin, except on the scan shift paths, which the route stage
+# repairs once the balance stage has set the branches' skew again (repair_top_hold). The hold buffers are barred elsewhere and freed for this
 # step only. Every input port reaches its registers with no delay beyond the mean clock arrival, so each port
 # register later than the mean needs a hold buffer, and the wide NoC and link buses take more buffers than
 # the tool's default share of the instances allows.
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 unset_dont_use [get_lib_cells $hold_cells]
-set late_nets [late_input_nets 100]
-puts "hold repair keeps off [llength $late_nets] nets of late inputs: [join [lmap net $late_nets {get_full_name $net}]]"
-if {[llength $late_nets]} { set_dont_touch $late_nets }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 40
-if {[llength $late_nets]} { unset_dont_touch $late_nets }
+repair_top_hold 1 -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 40
 set_platform_dont_use
 detailed_placement -max_displacement $hold_displacement
 check_placement -verbose

@@ -31,6 +31,7 @@ global_route -start_incremental
 detailed_placement -max_displacement $hold_displacement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
+# The scan shift paths take their first hold repair here, on the balanced tree.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -repair_tns 100 \
     -max_buffer_percent 40

@@ -1,5 +1,6 @@
 source flow/stages/load.tcl
 source flow/stages/top_level.tcl
+source flow/stages/view_tables.tcl
 
 # Each view is written in a session with its corner alone, because with several corners loaded every view
 # takes the slow clock-to-output.
@@ -70,6 +71,8 @@ read_spef $build_dir/final.spef
 # VIEWS
 set library $dir/${level}_$tag.lib
 write_timing_model -library_name ${level}_$tag -cell_name $level $library
+view_derate_checks $library $build_dir/final.spef clk_core
+view_output_tables $library $build_dir/final.spef clk_core
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $dir/$level.lef
 }

@@ -1,4 +1,5 @@
 source flow/stages/load.tcl
+source flow/stages/view_tables.tcl
 
 # Each view is written in a session with its corner alone, because with several corners loaded every view
 # takes the slow clock-to-output.
@@ -56,6 +57,8 @@ read_spef $build_dir/final.spef
 
 # VIEWS
 write_timing_model -library_name ${level}_$tag -cell_name $level $dir/${level}_$tag.lib
+view_derate_checks $dir/${level}_$tag.lib $build_dir/final.spef clk_core
+view_output_tables $dir/${level}_$tag.lib $build_dir/final.spef clk_core
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $dir/$level.lef
 }
