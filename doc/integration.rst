@@ -205,9 +205,9 @@ Scan
 has no constraints of its own in either mode.
 
 The block has 24 chains at its pins. The scan flops have only an inverted output, so a chain delivers its pattern
-inverted once for each flop. The lengths below were traced by `make check-scan` on the slice's layout-6, the
-sequencer's layout-2 and the top's layout-3 at commit 8207b78. The layouts now signed off stitch the top's own
-chains by clock domain, as those of 7c5fca9 did, and their chains have no committed trace yet.
+inverted once for each flop. The lengths below were traced by `make check-scan` on the slice's layout-9, the
+sequencer's layout-4 and the top's layout-6, whose shift simulation passes on every chain. The chains are stitched
+at placement, so they hold for every later layout built on the same placement.
 
 ============= =============================== ============================= ==================================
 chains        through                         flops a chain                 inverting

@@ -98,7 +98,7 @@ STAGE_SCRIPTS_repair := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl
 STAGE_SCRIPTS_route := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl route.tcl)
 STAGE_SCRIPTS_eco := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl eco.tcl)
 STAGE_SCRIPTS_final := $(addprefix flow/stages/,load.tcl report.tcl arrival.tcl finish.tcl stream.py)
-STAGE_SCRIPTS_views := $(addprefix flow/stages/,load.tcl view_tables.tcl views.tcl)
+STAGE_SCRIPTS_views := $(addprefix flow/stages/,load.tcl arrival.tcl view_tables.tcl views.tcl) flow/volery_cce/clock.tcl
 
 # CLOCK TREE
 .PHONY: $(addprefix cts-,$(PARTITIONS))
@@ -152,7 +152,8 @@ $(addprefix final-,$(PARTITIONS)): final-%: eco-%
 $(addprefix views-,$(PARTITIONS)): views-%: final-%
 	@flow/stage.sh $* views \
 		"$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef $(wildcard constraints/$*.func*.sdc) $(call scripts,views,$*)" \
-		"$(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib" "" \
+		"$(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib \
+		$(foreach corner,SS TT FF,$(BUILD)/$*/views/insertion_$(corner).txt)" "" \
 		"for role in slow typical fast; do \
 		VIEW_ROLE=\$$role VIEW_PASS=slew $(OPENROAD) flow/stages/views.tcl && \
 		VIEW_ROLE=\$$role VIEW_PASS=model $(OPENROAD) flow/stages/views.tcl || exit 1; done"
@@ -162,7 +163,7 @@ $(addprefix views-,$(PARTITIONS)): views-%: final-%
 # layout rebuilds the top from its clock tree.
 TOP_VIEWS := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef \
 	$(foreach corner,SS TT FF,$(BUILD)/$(partition)/views/$(partition)_$(corner).lib) \
-	$(BUILD)/$(partition)/reports/final.insertion.txt)
+	$(foreach corner,SS FF,$(BUILD)/$(partition)/views/insertion_$(corner).txt))
 STAGE_SCRIPTS_trunk := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl balance.tcl trunk.tcl)
 
 .PHONY: cts-volery_cce

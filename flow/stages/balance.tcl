@@ -1,17 +1,19 @@
 # PARTITION INSERTION
-# Each partition's flops see the clock at its port plus their mean insertion, which the partition's own
-# arrival report gives for each corner.
+# Each partition's flops see the clock at its port plus their mean insertion, which the partition's views
+# stage gives for each corner, with the clock pin driven as the top drives it.
 proc read_partition_insertion {} {
     global build_root partition_instances internal
     set internal {}
     foreach partition [dict keys $partition_instances] {
-        set channel [open $build_root/$partition/reports/final.insertion.txt]
-        foreach line [split [read $channel] "\n"] {
-            if {[regexp {^(slow|fast): \d+ flops, insertion min [-\d.]+ mean ([-\d.]+)} $line -> corner value]} {
-                dict set internal $partition $corner $value
+        foreach tag {SS FF} {
+            set channel [open $build_root/$partition/views/insertion_$tag.txt]
+            foreach line [split [read $channel] "\n"] {
+                if {[regexp {^(slow|fast): \d+ flops, insertion min [-\d.]+ mean ([-\d.]+)} $line -> corner value]} {
+                    dict set internal $partition $corner $value
+                }
             }
+            close $channel
         }
-        close $channel
         foreach corner {slow fast} {
             if {![dict exists $internal $partition $corner]} {
                 error "no $corner flop insertion in the arrival report of $partition"

@@ -1,5 +1,8 @@
 source flow/stages/load.tcl
+source flow/stages/arrival.tcl
 source flow/stages/view_tables.tcl
+# The top's clock settings name the buffer that drives each partition's clock pin.
+source flow/volery_cce/clock.tcl
 
 # Each view is written in a session with its corner alone, because with several corners loaded every view
 # takes the slow clock-to-output.
@@ -14,9 +17,14 @@ set slew_file $dir/input_slews_$tag.txt
 
 # INPUT SLEWS
 # The first session reads the SDC as it stands and keeps the slew that the driving cell gives each input port.
+# The clock pin is driven by the top's port tap buffer, not by the SDC's driving cell: with the SDC's BUFx2,
+# its slew at SS was 32 ps against about 12 ps from the tap, and the slice's flops sat 13.7 ps later behind
+# the pin at SS, and 6.3 ps at FF, than flat timing placed them on the sixth top layout. The top balanced its
+# branches against the later figure, so its own registers came out 15 ps later than the partitions' at SS.
 if {$::env(VIEW_PASS) eq "slew"} {
     set ::clock_tree_built 1
     read_mode_sdc func
+    set_driving_cell -lib_cell $tap_buffer -pin Y [get_ports clk]
     set_propagated_clock [all_clocks]
     read_spef $build_dir/final.spef
     sta::worst_slack_cmd max
@@ -54,6 +62,13 @@ close $channel
 
 # The SDC's loads are timed wrongly until the parasitics are read again after it.
 read_spef $build_dir/final.spef
+
+# FLOP INSERTION
+# The top balances its branches against each partition's flops, counted at the partition's clock pin plus
+# their mean insertion behind it, which is taken here under the views' conditions.
+set insertion_file $dir/insertion_$tag.txt
+report_insertion $insertion_file default
+view_write_text $insertion_file [regsub -all -line {^default:} [view_file_text $insertion_file] "$role:"]
 
 # VIEWS
 write_timing_model -library_name ${level}_$tag -cell_name $level $dir/${level}_$tag.lib
