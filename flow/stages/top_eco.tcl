@@ -42,17 +42,31 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_top_hold 0 -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning -max_buffer_percent 40
 
 # Repair can leave a few hold endpoints (RSZ-0064). Each takes a hold buffer of its own at the pin, a
-# partition's pin included.
+# partition's pin included, where its setup slack can pay for it, and another in the next round while it
+# still misses: on the seventh layout one round left the slices' valid inputs at up to -17.0 ps at FF, with
+# 71 to 83 ps of setup at SS.
 set hold_master [string range [lindex $hold_cells 0] 0 end-1][main_flavour]
+set mend_setup_floor 40
+set mend_rounds 4
 set mended 0
+set kept {}
 # The pins are named before any buffer goes in, since an insertion leaves the timer's paths stale.
-foreach corner {fast typical slow} {
+for {set round 0} {$round < $mend_rounds} {incr round} {
     set pins {}
-    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100 -slack_max 0] {
-        set pin [$path_end pin]
-        if {[$pin is_top_level_port]} continue
-        lappend pins [get_full_name $pin]
+    foreach corner {fast typical slow} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100 -slack_max 0] {
+            set pin [$path_end pin]
+            if {[$pin is_top_level_port]} continue
+            set name [get_full_name $pin]
+            if {$name in $pins} continue
+            if {[get_property $pin slack_max] < $mend_setup_floor} {
+                if {$name ni $kept} { lappend kept $name }
+                continue
+            }
+            lappend pins $name
+        }
     }
+    if {![llength $pins]} break
     foreach name $pins {
         set pin [get_pins $name]
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -61,9 +75,11 @@ foreach corner {fast typical slow} {
             -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
         incr mended
     }
+    puts "eco: round $round put a hold buffer at [llength $pins] endpoints"
 }
+puts "eco: [llength $kept] hold endpoints were left for lack of setup slack: [join $kept]"
 set_platform_dont_use
-puts "eco: $mended hold endpoints took a buffer of their own"
+puts "eco: $mended hold buffers at single endpoints"
 
 # LEGALIZATION
 # Cells that the repair left alone are locked while the new and resized cells are legalized. The strips and
