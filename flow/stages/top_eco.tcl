@@ -41,12 +41,14 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(SETUP_MARGIN)} {
 unset_dont_use [get_lib_cells $hold_cells]
 repair_top_hold 0 -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning -max_buffer_percent 40
 
-# Repair can leave a few hold endpoints (RSZ-0064). Each takes a hold buffer of its own at the pin, a
-# partition's pin included, where its setup slack can pay for it, and another in the next round while it
-# still misses: on the seventh layout one round left the slices' valid inputs at up to -17.0 ps at FF, with
-# 71 to 83 ps of setup at SS.
+# Repair can leave hold endpoints under the margin (RSZ-0064). Each takes a hold buffer of its own at the
+# pin, a partition's pin included, where its setup slack can pay for it, and another in the next round while it
+# is still under the margin. On the seventh layout one round at the endpoints below zero left the slices' valid
+# inputs at up to -17.0 ps at FF, with 71 to 83 ps of setup at SS; four rounds mended them, but the detailed
+# route that follows took up to 1.7 ps from endpoints that the repair had left just above zero, and four link
+# data inputs ended at -0.6 ps. The mend therefore works to the margin.
 set hold_master [string range [lindex $hold_cells 0] 0 end-1][main_flavour]
-set mend_setup_floor 40
+set mend_setup_floor 35
 set mend_rounds 4
 set mended 0
 set kept {}
@@ -54,7 +56,8 @@ set kept {}
 for {set round 0} {$round < $mend_rounds} {incr round} {
     set pins {}
     foreach corner {fast typical slow} {
-        foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100 -slack_max 0] {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 400 \
+                -slack_max [expr {$::env(HOLD_MARGIN) - 0.01}]] {
             set pin [$path_end pin]
             if {[$pin is_top_level_port]} continue
             set name [get_full_name $pin]
