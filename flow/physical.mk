@@ -178,7 +178,9 @@ cts-volery_cce: place-volery_cce $(addprefix views-,$(PARTITIONS))
 # flat timing inside a partition.
 TOP_REPAIR_SETTINGS := SETUP_MARGIN=5 HOLD_MARGIN=2
 TOP_ROUTE_SETTINGS := $(TOP_REPAIR_SETTINGS) ROUTE_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64
-TOP_ECO_SETTINGS := SETUP_MARGIN=2 HOLD_MARGIN=5 ROUTE_ITERATIONS=64
+# The ECO's own detailed route took 2.1 ps of setup from u_slice3/clk to axil_rdata_reg[3]/D on the seventh
+# layout, which the ECO had repaired to its margin of 2 ps, so its setup margin is 5 ps as before routing.
+TOP_ECO_SETTINGS := SETUP_MARGIN=5 HOLD_MARGIN=5 ROUTE_ITERATIONS=64
 STAGE_SCRIPTS_top_repair := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_repair.tcl)
 STAGE_SCRIPTS_top_balance := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl balance.tcl top_balance.tcl)
 STAGE_SCRIPTS_top_route := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_route.tcl)
