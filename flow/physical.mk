@@ -224,8 +224,8 @@ final-volery_cce: eco-volery_cce $(addprefix final-,$(PARTITIONS))
 		$(call scripts,top_final,volery_cce)" \
 		"$(BUILD)/volery_cce/final.odb $(BUILD)/volery_cce/final.def $(BUILD)/volery_cce/final.v \
 		$(BUILD)/volery_cce/final.spef $(BUILD)/volery_cce/final.gds" \
-		"QT_QPA_PLATFORM=offscreen" \
-		"$(OPENROAD) flow/stages/top_finish.tcl && \
+		"QT_QPA_PLATFORM=offscreen SETUP_MARGIN=5" \
+		"FINISH_PASS=swaps $(OPENROAD) flow/stages/top_finish.tcl && FINISH_PASS=final $(OPENROAD) flow/stages/top_finish.tcl && \
 		$(STREAM_SETTINGS) STREAM_ALLOW_EMPTY='^(fakeregfile_128x64|$(subst $() ,|,$(PARTITIONS)))$$' \
 		STREAM_DEF=$(BUILD)/volery_cce/final.def STREAM_GDS=$(BUILD)/volery_cce/final.gds STREAM_TOP=volery_cce \
 		klayout -zz -r flow/stages/stream.py && \
