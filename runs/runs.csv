@@ -101,3 +101,11 @@ layout-6,volery_cce,final,6d33016,0.0,0.0,1.0,,,402628,14448,repair after routin
 layout-5,volery_cce,repair,1a7b1bc,-134.0,-7987.8,1.6,,,,,completion register on a load multiplexer (SYNTH_UNGATED cpl_data): cpl_ready -> cpl_data_reg[18]/D through a 138 ps hold buffer at the port; stopped at routing and dropped
 layout-8,cce_slice,repair,49a8290,-158.4,-9673.9,5.7,,,14569,2565,link input hold budget -35 ps: 1168 hold buffers; lnk_gc_hdr[9] -> u_gc/gc_hdr_q_reg[9]/D; ECO stopped on a timer assertion; dropped
 layout-6,volery_cce,signoff,6d33016,0.0,,0.5,,,,3617.5,SIGNOFF PASS (30 checks) with the slice's layout-9 and the sequencer's layout-4; die 58113 um2; IR 1.18%; setup 0.0 ps is a lockup latch's borrowed time; the first run failed only on stale pending rows and on the rebuilt views before make handoff-record
+layout-7,volery_cce,cts,45f7599,-465.4,-317653.8,-359.1,,,19975,2809,partition views with the tap buffer's clock slew and the block's derates in setup and hold; before repair
+layout-7,volery_cce,repair,45f7599,-35.6,-124.5,-36.4,,,24977,3344,shift paths' hold left to the route stage; 1237 hold buffers (3.78%)
+layout-7,volery_cce,global_route,45f7599,-77.2,-418.8,-38.2,,,25003,3347,
+layout-7,volery_cce,final,45f7599,6.2,0.0,-15.9,,,404155,14448,ECO mend in one round to zero: lnk3_gc_valid -15.9 ps at FF; dropped
+layout-7,volery_cce,final,d50c690,1.0,0.0,-0.6,,,404149,14448,ECO mend in up to four rounds to zero: lnk3_rsp_data[121] -0.6 ps at FF after the ECO's detailed route; dropped
+layout-7,volery_cce,final,525169b,-0.1,-0.1,3.0,,,404117,14448,ECO mend to the 5 ps margin: u_slice3/clk to axil_rdata_reg[3]/D -0.1 ps at SS; the ECO's setup margin of 5 ps (10b4894) gave the same database
+layout-7,volery_cce,final,87d8420,10.2,0.0,3.0,,,404117,14448,nine cells on the one path under 5 ps swapped to SLVT in the final stage
+layout-7,volery_cce,signoff,87d8420,9.8,,2.5,,,,3387.8,SIGNOFF PASS (30 checks) at 716d22d with the slice's layout-9 and the sequencer's layout-4; die 58113 um2; IR 1.18%; hold buffers 8.71% (make figures)

@@ -7,20 +7,23 @@ the local NoC. It is built in ASAP7 for a 1.125 GHz core clock (889 ps at SS, 0.
 partitions (`cce_slice`, `u_slice0` to `u_slice3`) and a sequencer partition (`cce_seq`, `u_seq`) under the top
 level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
 
-![Routed top level (layout-6): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final_wide.png)
+![Routed top level (layout-7): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final_wide.png)
 
-Every level was built from an empty build folder: the slice's `layout-9` and the sequencer's `layout-4` at
-1a7b1bc, and the top's `layout-6` at 6d33016 (later commits change no input of those builds). **Every level has SIGNOFF PASS** on these layouts, the top with the rebuilt partitions in place and its hand-off views committed (runs/*/signoff_layout*.txt, runs/signoff.csv).
-Three targets stay **open**, each in signoff/pending with its best figure: the top's hold buffers (10.40% of its
-standard-cell area against under 10%), the top's port-register spread (42.0 ps against 20 ps), and flat timing
-across both levels (-3.5 ps setup, -5.7 ps hold). The hand-off Liberty views fail the project's own Liberty
-check on clock-to-output, and make budgets flags 19 port groups; both stand in signoff/pending too. runs/closure_layout6.rst gives the causes and the attempts.
+The slice's `layout-9` and the sequencer's `layout-4` were built at 1a7b1bc from an empty build folder, and
+the top's `layout-7` at 87d8420 on them (the partitions' views stage ran again at 45f7599; later commits change
+no build input). **Every level has SIGNOFF PASS** on these layouts, the top with the partitions in place and its
+hand-off views committed (runs/*/signoff_layout*.txt, runs/signoff.csv). The slice and the sequencer also pass
+`signoff run --release` (runs/*/release_layout*.txt); the top's release run has not been made.
+Open, each in signoff/pending with its best figure: the top's port-register spread (35.1 ps at SS, 38.7 ps at FF,
+against 20 ps) and the slices' (25.2 ps), flat timing across both levels (-0.1 ps setup, under -0.05 ps hold),
+and the port-budget flags of make budgets. runs/closure_layout7.rst gives the changes of this pass and the
+figures before and after; runs/closure_layout6.rst the pass before.
 
 | level | layout, build commit | sign-off |
 |---|---|---|
-| `cce_slice` | `layout-9`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_slice/signoff_layout9.txt) |
-| `cce_seq` | `layout-4`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_seq/signoff_layout4.txt) |
-| `volery_cce` | `layout-6`, 6d33016 | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout6.txt) |
+| `cce_slice` | `layout-9`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_slice/signoff_layout9.txt); `--release` 29 checks (runs/cce_slice/release_layout9.txt) |
+| `cce_seq` | `layout-4`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_seq/signoff_layout4.txt); `--release` 29 checks (runs/cce_seq/release_layout4.txt) |
+| `volery_cce` | `layout-7`, 87d8420 | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout7.txt) |
 
 ## Targets and results
 
@@ -29,27 +32,27 @@ layouts are those above.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS; top PASS (30 checks) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
+| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS; top PASS (30 checks, layout-7) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
 | store and load throughput | at least 64 B a cycle | 64 B a cycle each | bench `workload` in sign-off |
 | 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | as above |
 | group-complete to first load request | at most 16 cycles | 13 cycles | as above |
 | setup and hold in each partition, extracted, both modes | no violation | slice +17.7 ps setup, +5.2 ps hold; sequencer +0.4 ps, +9.6 ps | partition sign-off |
-| setup and hold at the top, on the partitions' views | no violation | 0.0 ps setup at SS (a lockup latch's borrowed time), +0.5 ps hold at FF in shift, +0.9 ps in func | top sign-off |
-| setup and hold flat across both levels | no violation | func: -3.5 ps setup at SS (`cpl_data_reg[51]` to `cpl_data[51]`), -5.7 ps hold at FF on 7 link inputs; shift: SS passes, -2.5 ps hold at FF on 4 link inputs (**open**) | `make flat-timing`, runs/volery_cce/flat_timing_layout6.txt |
-| core insertion, root to any clock pin | at most 595 ps | 535.6 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout6.txt |
-| control insertion | at most 714 ps | 507.3 ps at SS | as above |
-| core skew across both levels | at most 100 ps | 77.2 ps at SS | as above |
-| port registers about their mean | within 20 ps (plan); 44.45 ps in sign-off | top 42.0 ps at SS (**open**), slices 25.2 ps (**open**), sequencer 13.8 ps | as above |
+| setup and hold at the top, on the partitions' views | no violation | +9.8 ps setup at SS, +2.5 ps hold at FF in func, +2.6 ps in shift | top sign-off |
+| setup and hold flat across both levels | no violation | func: -0.1 ps setup at SS (`core_n_reg` to `u_seq/rst_q_reg/D`), under -0.05 ps hold at FF (`u_seq/rd_line_reg[27]` to the top's `u_noc_read`); shift passes at SS and FF (**open**) | `make flat-timing`, runs/volery_cce/flat_timing_layout7.txt |
+| core insertion, root to any clock pin | at most 595 ps | 526.6 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout7.txt |
+| control insertion | at most 714 ps | 496.2 ps at SS | as above |
+| core skew across both levels | at most 100 ps | 66.5 ps at SS, 71.9 ps at FF | as above |
+| port registers about their mean | within 20 ps (plan); 44.45 ps in sign-off | top 35.1 ps at SS and 38.7 ps at FF (**open**), slices 25.2 ps (**open**), sequencer 13.8 ps | as above |
 | SRAM clock pins | at or before their level's flop mean | all 36 | as above |
-| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 10.40% (**open**), 5.64% over every level | `make figures`, runs/volery_cce/figures_layout6.txt; by class in runs/volery_cce/hold_classes.txt |
-| idle power against full load | at most 15% | 11.63%: 6.96 mW against 59.85 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout6.txt |
-| SLVT share of cells | at most 32% | 8.47% slice, 6.66% sequencer, 6.66% top | `make figures` |
+| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 8.71%, 5.33% over every level | `make figures`, runs/volery_cce/figures_layout7.txt; by class on layout-6 in runs/volery_cce/hold_classes.txt |
+| idle power against full load | at most 15% | 11.67%: 7.00 mW against 59.96 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout7.txt |
+| SLVT share of cells | at most 32% | 8.47% slice, 6.66% sequencer, 7.27% top | `make figures` |
 | utilization at the start | 53% per partition | 53.1% slice, 52.6% sequencer | as above |
 | channels between partitions | at most 12 um | 10.46 to 10.57 um | as above |
 | die area at the outline of RTL freeze | slice 6,730, sequencer 12,920, top 58,200 um2 | slice 6,721.4 (50.60 x 132.84 um), sequencer 12,905, top 58,113 | sign-off `goals` |
 | static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59%, top 1.18% | sign-off `ir` |
-| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power` |
-| size against the estimate of 118,000 cells | estimate | 118,700 placed cells over every level; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
+| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power`, runs/volery_cce/idle_power_layout7.txt |
+| size against the estimate of 118,000 cells | estimate | 118,122 cells over every level on these layouts; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
 | coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.4% of branches | top sign-off |
 | scan shift through every chain | every chain | slice 4, sequencer 4, top 24 chains (30,093 flops with the partitions) pass | `make check-scan` |
 | four-state reset simulation | no control output unknown | pass | `make check-four-state` |
@@ -84,8 +87,11 @@ Open:
 - `make signoff` has not been run end to end from an empty build folder, and no release run was made.
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
-(constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off and the flat timing read that
-file; the flow's stages do not, and repair those paths as true ones.
+(constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off, the flow's stages and the flat
+timing read that file with the functional mode's constraints. While the top's repair stage repairs hold, the
+scan shift paths from register to register are set aside by a temporary false hold path (flow/stages/top_level.tcl,
+`repair_top_hold`), which is removed before the stage goes on; the route stage repairs them, and sign-off times
+them.
 
 ## Tools
 
