@@ -8,8 +8,8 @@ its west side. The behaviour at every pin is given in *Volery-CCE interface*. Th
 needs to place, clock, reset, time, test and power each instance.
 
 Every figure below names the make target that produced it. Unless a row says otherwise, the figures come from the
-slice's layout-9 and the sequencer's layout-4, both built at commit 1a7b1bc, and the top's layout-6, built at commit
-6d33016. Every level has SIGNOFF PASS on these layouts. The commit at which each check read those layouts, where
+slice's layout-9 and the sequencer's layout-4, both built at commit 1a7b1bc, and the top's layout-7, built at commit
+87d8420. Every level has SIGNOFF PASS on these layouts. The commit at which each check read those layouts, where
 its record gives one, is listed under Sources of the figures at the end. A rebuild at a later commit will
 replace them, and the tables are arranged so that each figure can be replaced in place.
 
@@ -25,7 +25,7 @@ signal pins                   3,209                     abstract, `make handoff`
 supply pins                   `VDD`, `VSS`, on M9       abstract, `make handoff`
 ============================= ========================= ===================================================
 
-The outline of the top's layout-6 is the frozen one. The flow holds the slice at its frozen outline, and the slice's
+The outline of the top's layout-7 is the frozen one. The flow holds the slice at its frozen outline, and the slice's
 layout-9 is 50.60 x 132.84 um.
 
 Pins stand on the outline and reach 0.192 um into it. Positions are measured along the edge from the south-west
@@ -80,13 +80,13 @@ written with no driving cell on `clk`, so the chip adds its own clock driver onc
 =============================================== ========== ========== ========== ======== =====================
 figure                                          SS         TT         FF         limit    make target
 =============================================== ========== ========== ========== ======== =====================
-earliest sink, model's minimum path (rise)      445.1 ps   360.7 ps   304.1 ps            `make handoff`
-latest sink, model's maximum path (rise)        534.9 ps   421.5 ps   370.6 ps            `make handoff`
-latest core sink, flat routed timing            535.6 ps              368.0 ps   595 ps   `make clock-table`
-latest control sink, flat routed timing         507.3 ps              330.0 ps   714 ps   `make clock-table`
-core skew across both levels                    77.2 ps               56.1 ps    100 ps   `make clock-table`
-mean of the top's 2,915 core port registers     500.5 ps              340.6 ps            `make clock-table`
-mean of the top's 51 control port registers     500.9 ps              325.7 ps            `make clock-table`
+earliest sink, model's minimum path (rise)      445.4 ps   345.4 ps   290.3 ps            `make handoff`
+latest sink, model's maximum path (rise)        525.9 ps   423.5 ps   372.4 ps            `make handoff`
+latest core sink, flat routed timing            526.6 ps              369.9 ps   595 ps   `make clock-table`
+latest control sink, flat routed timing         496.2 ps              334.2 ps   714 ps   `make clock-table`
+core skew across both levels                    66.5 ps               71.9 ps    100 ps   `make clock-table`
+mean of the top's 2,915 core port registers     495.3 ps              336.7 ps            `make clock-table`
+mean of the top's 51 control port registers     469.8 ps              308.6 ps            `make clock-table`
 `clk` pin capacitance                           2.80 fF    3.00 fF    3.30 fF             `make handoff`
 =============================================== ========== ========== ========== ======== =====================
 
@@ -180,22 +180,12 @@ The partitions inside have budgets of their own (533 ps of the cycle outside eac
 the repository's budget table, to which `make check-budget-sdc` holds each partition's constraints, and they
 concern the chip only as part of the block's own timing.
 
-Pins that miss their budget in the flat timing on the top's layout-6:
-
-======================================= ============================ ======================= =====================
-pins                                    miss                         corner and mode         make target
-======================================= ============================ ======================= =====================
-`cpl_data[51]`, from its port register  setup -3.5 ps                SS, flat, `func`        `make flat-timing`
-7 link inputs                           hold -5.7 ps, into the       FF, flat, `func`        `make flat-timing`
-                                        slices' return and
-                                        group-complete registers
-4 link inputs (worst `lnk2_rsp_valid`)  hold -2.5 ps                 FF, flat, `shift`       `make flat-timing`
-======================================= ============================ ======================= =====================
-
-The top's sign-off passes on all of these pins. The top alone reads `cpl_data[51]` at +8.3 ps. It also reads a
-slice's input hold about 15 ps better than the flat timing does, because the partitions' timing models carry no
-derate in their hold arcs. The setup miss of the top's layout-4 from `cpl_ready` into the completion queue's
-clock gate enable is closed, at +9.8 ps at SS in the flow's final report of the top's layout-6.
+Pins that miss their budget in the flat timing on the top's layout-7 (`make flat-timing`): none at the block's
+pins. Two paths between the top and the sequencer miss inside the block, by 0.1 ps of setup at SS (`core_n_reg`
+to `u_seq/rst_q_reg/D`) and by under 0.05 ps of hold at FF (`u_seq/rd_line_reg[27]` to
+`u_noc_read/entry[7].line_reg[27]/D`). The top's sign-off passes on both. The partitions' timing models now carry
+their own derates in their setup and hold values and measure their clock-to-output tables, and the flat misses
+of the top's layout-6 on link inputs (hold -5.7 ps) and on `cpl_data[51]` (setup -3.5 ps) are closed.
 
 Scan
 ----
@@ -206,7 +196,7 @@ has no constraints of its own in either mode.
 
 The block has 24 chains at its pins. The scan flops have only an inverted output, so a chain delivers its pattern
 inverted once for each flop. The lengths below were traced by `make check-scan` on the slice's layout-9, the
-sequencer's layout-4 and the top's layout-6, whose shift simulation passes on every chain. The chains are stitched
+sequencer's layout-4 and the top's layout-7, whose shift simulation passes on every chain. The chains are stitched
 at placement, so they hold for every later layout built on the same placement.
 
 ============= =============================== ============================= ==================================
@@ -218,9 +208,9 @@ chains        through                         flops a chain                 inve
 ============= =============================== ============================= ==================================
 
 Where one of the top's chains passes between the core and control domains, a `DLLx1` lockup latch joins them.
-The flat timing on the top's layout-6 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
-which are named for chain 23. In shift, `make flat-timing` on these layouts passes at SS and misses hold by 2.5 ps
-at FF on four link inputs (see Port timing), and the top's sign-off passes setup and hold in shift at every corner.
+The flat timing on the top's layout-7 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
+which are named for chain 23. In shift, `make flat-timing` on these layouts passes at SS and FF, and the top's
+sign-off passes setup and hold in shift at every corner.
 
 Power
 -----
@@ -242,7 +232,7 @@ straps. The drop in the chip's own grid up to those points is outside this share
 ================================= ============ ================ ============================================
 level                             share        at 0.70 V (TT)   measured
 ================================= ============ ================ ============================================
-top grid, to each partition       1.5%         10.5 mV          1.18% on the top's layout-6 (6d33016)
+top grid, to each partition       1.5%         10.5 mV          1.18% on the top's layout-7 (87d8420)
 each slice, from its pins         1.5%         10.5 mV          1.03% on the slice's layout-9 (1a7b1bc)
 the sequencer, from its pins      1.5%         10.5 mV          0.59% on the sequencer's layout-4 (1a7b1bc)
 a partition cell, in all          3%           21 mV
@@ -317,15 +307,14 @@ closed. What stays open is listed in sign-off's pending list, with its figure, a
 not on that list.
 
 ======================================= =========================================================== ===============
-item                                    figure on layouts 9, 4 and 6                                make target
+item                                    figure on layouts 9, 4 and 7                                make target
 ======================================= =========================================================== ===============
-flat timing, functional mode            setup -3.5 ps at SS, `cpl_data_reg[51]` to the              `make
-                                        `cpl_data[51]` output, hold -5.7 ps at FF on 7 link inputs  flat-timing`
-flat timing, shift                      hold -2.5 ps at FF on 4 link inputs, SS passes              `make
+flat timing, functional mode            setup -0.1 ps at SS, `core_n_reg` to `u_seq/rst_q_reg/D`;   `make
+                                        hold under -0.05 ps at FF, from `u_seq/rd_line_reg[27]`     flat-timing`
+flat timing, shift                      passes at SS and FF                                         `make
                                                                                                     flat-timing`
-port registers about their mean         top 42.0 ps at SS, each slice 25.2 ps, against 20 ps        `make
-                                                                                                    clock-table`
-hold buffers                            top 10.40% of standard-cell area, against under 10%         `make figures`
+port registers about their mean         top 35.1 ps at SS and 38.7 ps at FF, each slice 25.2 ps,    `make
+                                        against 20 ps                                               clock-table`
 timing models against their netlists    clock-to-output arcs up to 5.7 ps optimistic at 4 fF,       `make
                                         outside 1% or 0.5 ps in six of the nine models, no arc      check-liberty`
                                         missing
@@ -342,17 +331,16 @@ Sources of the figures
 ====================================== ======================================================= =================
 make target                            layouts read                                            commit of the run
 ====================================== ======================================================= =================
-sign-off and its ir check, every level slice layout-9 and sequencer layout-4, built at         not recorded
-                                       1a7b1bc, top layout-6, built at 6d33016
-`make handoff`                         as above, gathered as they stood                        a6f435e
-`make clock-table`                     as above                                                77a3c1c, with
-                                                                                               local changes
-`make flat-timing`                     as above                                                6d33016
-`make figures`                         as above                                                not recorded
-`make idle-power`, `make sram-power`   as above                                                not recorded
+sign-off and its ir check, every level slice layout-9 and sequencer layout-4, built at         not recorded;
+                                       1a7b1bc, top layout-7, built at 87d8420                 top 716d22d
+`make handoff`                         as above, gathered as they stood                        87d8420
+`make clock-table`                     as above                                                87d8420
+`make flat-timing`                     as above                                                87d8420
+`make figures`                         as above                                                87d8420
+`make idle-power`, `make sram-power`   as above                                                87d8420
 `make budgets`                         as above                                                not recorded
 `make check-liberty`                   the hand-off views of the same layouts                  not recorded
-`make check-scan`                      slice layout-6, sequencer layout-2, top layout-3        8207b78
+`make check-scan`                      slice layout-9, sequencer layout-4, top layout-7        top 87d8420
 ====================================== ======================================================= =================
 
 Where the commit is not recorded, the run's record names its layouts but not the commit of the checkout. Later

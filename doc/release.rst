@@ -120,8 +120,8 @@ The run stops at the first failure, which is a verdict of FAIL or ERROR or an ow
 OPEN, where every miss stands on the pending list, goes on. The start and end of every step are written to
 `build/signoff_steps.txt`, and the run ends with the line "make signoff passed".
 
-Note that `make handoff` runs after the sign-off of the top. The top's rebuilt check therefore compares the
-committed hand-off views with whatever the build folder's hand-off holds when the check runs.
+`make handoff` runs before the sign-off of the levels (flow/release.mk), so the top's rebuilt check compares the
+committed hand-off views with the views just built.
 
 `make signoff` does not run the following:
 
