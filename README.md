@@ -12,8 +12,9 @@ level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
 The slice's `layout-9` and the sequencer's `layout-4` were built at 1a7b1bc from an empty build folder, and
 the top's `layout-7` at 87d8420 on them (the partitions' views stage ran again at 45f7599; later commits change
 no build input). **Every level has SIGNOFF PASS** on these layouts, the top with the partitions in place and its
-hand-off views committed (runs/*/signoff_layout*.txt, runs/signoff.csv). The slice and the sequencer also pass
-`signoff run --release` (runs/*/release_layout*.txt); the top's release run has not been made.
+hand-off views committed (runs/*/signoff_layout*.txt, runs/signoff.csv). Every level also passes
+`signoff run --release` (runs/*/release_layout*.txt), and the hand-off timing models of every level pass the
+project's Liberty check against their netlists at SS, TT and FF (`make check-liberty`, runs/liberty_layout7.txt).
 Open, each in signoff/pending with its best figure: the top's port-register spread (35.1 ps at SS, 38.7 ps at FF,
 against 20 ps) and the slices' (25.2 ps), flat timing across both levels (-0.1 ps setup, under -0.05 ps hold),
 and the port-budget flags of make budgets. runs/closure_layout7.rst gives the changes of this pass and the
@@ -23,7 +24,7 @@ figures before and after; runs/closure_layout6.rst the pass before.
 |---|---|---|
 | `cce_slice` | `layout-9`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_slice/signoff_layout9.txt); `--release` 29 checks (runs/cce_slice/release_layout9.txt) |
 | `cce_seq` | `layout-4`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_seq/signoff_layout4.txt); `--release` 29 checks (runs/cce_seq/release_layout4.txt) |
-| `volery_cce` | `layout-7`, 87d8420 | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout7.txt) |
+| `volery_cce` | `layout-7`, 87d8420 | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout7.txt); `--release` 31 checks (runs/volery_cce/release_layout7.txt) |
 
 ## Targets and results
 
@@ -70,21 +71,17 @@ count (96, the value now set), and the sequencer about 39,000 against 20,000. ru
 Closed: the specification, interface and partition documents, the design review table, the protocol and
 pipeline models, the reference model, the RTL, the testbench with its twelve runs and two extra runs, the mutant
 bars at every level, the scan shift and four-state simulations, the constraints of every level and mode, every
-level's layout and GDS, sign-off of every level (SIGNOFF PASS), the hand-off views, idle power, SRAM power, insertion and skew, and
-the SLVT, utilization, channel and die-area targets.
+level's layout and GDS, sign-off of every level (SIGNOFF PASS), the hand-off views, idle power, SRAM power, insertion and skew, the
+hold-buffer share at every level, and the SLVT, utilization, channel and die-area targets.
 
 Open:
 
-- the top's hold buffers, 10.40% against under 10% (signoff/pending);
-- the top's port registers, 42.0 ps about their mean at SS against 20 ps, and the slices' 25.2 ps
-  (signoff/pending);
-- flat timing (signoff/pending). The hold misses are on link inputs: the partitions' Liberty views carry no
-  derate in their hold arcs, so the top reads a slice's input hold about 15 ps better than flat timing does;
-- the hand-off Liberty views' clock-to-output arcs, up to 5.7 ps optimistic at 4 fF on the slice
-  (`make check-liberty`, runs/liberty_layout6.txt), because write_timing_model keeps the output wire's delay
-  at its unloaded value;
-- make budgets flags 19 port groups at SS (runs/budgets_layout6.txt); no budget was changed;
-- `make signoff` has not been run end to end from an empty build folder, and no release run was made.
+- the top's port registers, 35.1 ps about their mean at SS and 38.7 ps at FF against 20 ps, and the slices'
+  25.2 ps (signoff/pending);
+- flat timing (signoff/pending): -0.1 ps of setup at SS and under 0.05 ps of hold at FF, both on paths between
+  the top and the sequencer, not yet read in detail;
+- make budgets flags 19 port groups at SS and 9 at FF (runs/budgets_layout7.txt); no budget was changed;
+- `make signoff` has not been run end to end from an empty build folder, so no release commit is named yet.
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
 (constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off, the flow's stages and the flat
@@ -92,6 +89,13 @@ timing read that file with the functional mode's constraints. While the top's re
 scan shift paths from register to register are set aside by a temporary false hold path (flow/stages/top_level.tcl,
 `repair_top_hold`), which is removed before the stage goes on; the route stage repairs them, and sign-off times
 them.
+
+## Release status
+
+Release 1.0 is not made. `signoff run --release` passes at every level on the layouts above (slice and
+sequencer at 1d95f6b and 45f7599, top at d7f84ad; 29, 29 and 31 checks), but `make signoff` has not yet rebuilt
+and checked every level from an empty build folder, and three targets stay open (see Closed and open).
+doc/release.rst records the tools, thread counts and run times.
 
 ## Tools
 
