@@ -649,13 +649,15 @@ make target                            layouts read                             
 sign-off and its ir check, every level slice layout-9 and sequencer layout-4, built at         not recorded;
                                        1a7b1bc, top layout-7, built at 87d8420                 top 716d22d
 `make handoff`                         as above, gathered as they stood                        87d8420
-`make clock-table`                     as above                                                87d8420
+`make clock-table`                     as above                                                716d22d
 `make flat-timing`                     as above                                                87d8420
 `make figures`                         as above                                                87d8420
-`make idle-power`, `make sram-power`   as above                                                87d8420
-`make budgets`                         as above                                                87d8420
+`make idle-power`, `make sram-power`   as above                                                87d8420 or
+                                                                                               716d22d; SRAM
+                                                                                               power 69f55c5
+`make budgets`                         as above                                                716d22d
 `make check-liberty`                   the hand-off views of the same layouts                  716d22d
-`make check-scan`                      slice layout-9, sequencer layout-4, top layout-7        top 87d8420
+`make check-scan`                      slice layout-9, sequencer layout-4, top layout-7        top e3d4c49
 ====================================== ======================================================= =================
 
 Where the commit is not recorded, the run's record names its layouts but not the commit of the checkout. Later
