@@ -315,8 +315,11 @@ flat timing, shift                      passes at SS and FF                     
                                                                                                     flat-timing`
 port registers about their mean         top 35.1 ps at SS and 38.7 ps at FF, each slice 25.2 ps,    `make
                                         against 20 ps                                               clock-table`
-partition port budgets                  19 flags at SS and 9 at FF, not read against               `make budgets`
-                                        their paths, no budget changed
+partition port budgets                  19 flags at SS and 9 at FF, no budget changed. Read port by  `make budgets`
+                                        port, every flagged group meets timing over the whole path,
+                                        the partition's side making up what the top's side takes,
+                                        but for the two flat misses above (`u_seq/rst_n`, setup;
+                                        `u_seq/rd_line[27]`, hold at FF)
 ======================================= =========================================================== ===============
 
 The timing models of every level agree with their netlists within 1% or 0.5 ps at SS, TT and FF
@@ -324,321 +327,6 @@ The timing models of every level agree with their netlists within 1% or 0.5 ps a
 and the clock-to-output tables are measured at every load. A model has one clock-to-output table, the late
 one, which serves early paths too; on the slice's FF view it lies up to 13.4 ps after the netlist's earliest
 arrival, which the check reports but does not judge.
-
-Sources of the figures at the end. A rebuild at a later commit will
-replace them, and the tables are arranged so that each figure can be replaced in place.
-
-Outline and pins
-----------------
-
-============================= ========================= ===================================================
-item                          value                     source
-============================= ========================= ===================================================
-outline                       358.72 x 162.00 um        abstract ``volery_cce.lef``, `make handoff`
-frozen outline                358.72 x 162.00 um        specification, section RTL freeze
-signal pins                   3,209                     abstract, `make handoff`
-supply pins                   `VDD`, `VSS`, on M9       abstract, `make handoff`
-============================= ========================= ===================================================
-
-The outline of the top's layout-7 is the frozen one. The flow holds the slice at its frozen outline, and the slice's
-layout-9 is 50.60 x 132.84 um.
-
-Pins stand on the outline and reach 0.192 um into it. Positions are measured along the edge from the south-west
-corner.
-
-======== ====== ======= ============================== =========================================================
-edge     layer  pins    position (um)                  what
-======== ====== ======= ============================== =========================================================
-north    M5     430     16.14 to 66.68                 `lnk0_`, above slice 0
-north    M5     430     77.20 to 127.74                `lnk1_`, above slice 1
-north    M5     430     245.96 to 296.51               `lnk2_`, above slice 2
-north    M5     430     307.02 to 357.56               `lnk3_`, above slice 3
-south    M5     4 x 128 16.14 to 40.91, 77.20 to       `noc_rdata[128*i+127:128*i]`, under the west half of
-                        101.96, 245.96 to 270.73,      slice i
-                        307.02 to 331.79
-south    M5     4 x 128 41.96 to 66.68, 103.02 to      `noc_wr_data[128*i+127:128*i]`, under the east half of
-                        127.74, 271.79 to 296.51,      slice i
-                        332.84 to 357.56
-south    M5     102     138.25 to 235.36               the other `noc_` pins, under the sequencer
-west     M4     50      6.20 to 20.12                  `scan_`
-west     M4     196     22.19 to 79.98                 `desc_`, `cpl_`
-west     M4     1       80.99                          `clk`
-west     M4     4       82.04 to 84.06                 `rst_core_n`, `rst_ctrl_n`, `rst_full_n`, `ctrl_phase`
-west     M4     112     84.73 to 158.99                `axil_`
-east                    none
-======== ====== ======= ============================== =========================================================
-
-Placing four instances
-~~~~~~~~~~~~~~~~~~~~~~
-
-- The block was built and timed in orientation R0 only. Link pins face north, toward the link controllers,
-  and the link budget assumes that those controllers sit at the die edge.
-- The four instances share one abstract, one set of timing models and one GDS.
-- The abstract obstructs every layer from M1 to M9, and the threshold-voltage layers, over x 0 to 357.64 um and
-  y 0 to 162 um. That is the whole outline apart from a strip of 1.08 um along the east edge, which carries no
-  obstruction in the abstract. The block routes its signals up to M7 and its grid on M8 and M9, so no layer over
-  it is left to the chip. Chip wires between planes must go around the instances.
-- The chip's drivers and loads of each pin stand outside the outline. The block's timing assumes a
-  `BUFx2_ASAP7_75t_R` driving each input and a 4 fF load on each output.
-- The west edge needs a routing channel for 363 pins on M4. The east edge has no pins, so the east side of one
-  instance can face the west channel of the next.
-
-Clocks
-------
-
-The block takes one clock pin, `clk`, at 1.125 GHz (889 ps). It makes the control clock inside and has no
-asynchronous clock, because the link controllers own their crossings. The chip's tree balances each instance
-against the NoC on the insertion below, counted from the `clk` pin to the block's flops and SRAM clock pins across
-both levels. The timing models carry this insertion as their minimum and maximum clock tree paths. They were
-written with no driving cell on `clk`, so the chip adds its own clock driver once.
-
-=============================================== ========== ========== ========== ======== =====================
-figure                                          SS         TT         FF         limit    make target
-=============================================== ========== ========== ========== ======== =====================
-earliest sink, model's minimum path (rise)      445.4 ps   345.4 ps   290.3 ps            `make handoff`
-latest sink, model's maximum path (rise)        525.9 ps   423.5 ps   372.4 ps            `make handoff`
-latest core sink, flat routed timing            526.6 ps              369.9 ps   595 ps   `make clock-table`
-latest control sink, flat routed timing         496.2 ps              334.2 ps   714 ps   `make clock-table`
-core skew across both levels                    66.5 ps               71.9 ps    100 ps   `make clock-table`
-mean of the top's 2,915 core port registers     495.3 ps              336.7 ps            `make clock-table`
-mean of the top's 51 control port registers     469.8 ps              308.6 ps            `make clock-table`
-`clk` pin capacitance                           2.80 fF    3.00 fF    3.30 fF             `make handoff`
-=============================================== ========== ========== ========== ======== =====================
-
-The flat routed timing is read at SS and FF only, so the TT column comes from the typical timing model alone. The
-port-register means are the reference from which every port budget below counts.
-
-Control clock
-~~~~~~~~~~~~~
-
-The control clock `clk_ctrl` (1,778 ps) is `clk` through a clock gate at the root that passes every second rising
-edge. `ctrl_phase` is a core-clock output that is high in the core cycle ending with a rising edge of `clk_ctrl`.
-The AXI4-Lite master must clock its side on the core edges that end a cycle in which `ctrl_phase` is high, so that
-the two sides of the port share one edge. Neither a core reset nor a control reset stops or re-phases the control
-clock. During a full reset the divider is held and `ctrl_phase` is low, and the divided clock and `ctrl_phase`
-start together in the first cycle after the full reset ends.
-
-Scan clock
-~~~~~~~~~~
-
-In shift the tester drives `clk` at 100 MHz (`clk_scan`, 10 ns), with `scan_mode` and `scan_en` high. `scan_mode`
-holds the divider's gate open, so the control domain sees every edge, and `scan_en` opens every clock gate, the
-partitions' entry gates included, so every chain shifts on a running clock.
-
-Resets
-------
-
-The three reset pins are active low and asynchronous at the pins. Each passes a synchronizer on the free-running
-core clock inside the block, so `clk` must run while any of them is low, and each must be held low for at least 16
-core cycles. Inside the block each pin's path is bounded to 889 ps from the pin to the synchronizer's first stage,
-with no hold check.
-
-=============== ==============================================================================================
-pin             what it clears
-=============== ==============================================================================================
-`rst_full_n`    Everything, and it acts as a core and a control reset as well. It alone clears the state that
-                outlives the other resets: the clock divider and `ctrl_phase`, the generation, the NoC and link
-                credit counters, the group-complete receivers, and the counts of NoC reads and writes and of link
-                messages still owed.
-`rst_core_n`    The work in flight, without a completion for it. The generation advances, and the block takes and
-                discards whatever the NoC and the link controllers still owe it. Credits, the divider,
-                `ctrl_phase` and the registers are kept.
-`rst_ctrl_n`    The registers, which return to their defaults. `CTRL.ENABLE` clears, so intake stops, and the four
-                counters clear. Shares in flight finish and the generation is kept.
-=============== ==============================================================================================
-
-The order at power-up and after any full reset is as follows.
-
-#. `clk` runs before any reset pin falls.
-#. `rst_full_n` is asserted together with the resets of the local NoC and the four link controllers, because the
-   block then takes their credits to start from zero. The other two pins may be low as well.
-#. All pins are held low for at least 16 core cycles. They may rise in any order or together, and the testbench
-   releases all three together at the start of every run.
-#. The NoC and the link controllers may grant credits from the 16th cycle after `rst_full_n` rises.
-#. The first AXI4-Lite transfer may start on the first control edge after the last of `rst_ctrl_n` and
-   `rst_full_n` has risen, plus at most 8 core cycles.
-#. Software sets `CTRL.ENABLE`, and `desc_ready` rises within 4 core cycles of the write response.
-
-In operation, `rst_core_n` and `rst_ctrl_n` may be asserted alone or overlap in any way, and each keeps its own
-effect. Outputs go quiet within 8 cycles after a pin falls.
-
-Port timing
------------
-
-Each instance's pins are held to the budgets below, which are the top level's constraints for each mode. A
-delay counts from the mean arrival of the clock at the block's port registers, given in the clock table above.
-
-=================================== ============= ============ ============ ============= =============
-ports                               clock         input max    input min    output max    output min
-=================================== ============= ============ ============ ============= =============
-`lnk0_` to `lnk3_`                  `clk_core`    444 ps       0            444 ps        0
-`noc_`                              `clk_core`    356 ps       0            356 ps        0
-`desc_`, `cpl_`                     `clk_core`    400 ps       0            400 ps        0
-`ctrl_phase`                        `clk_core`                              400 ps        0
-`axil_`                             `clk_ctrl`    800 ps       0            800 ps        0
-`scan_mode`, `scan_en`, `scan_in`,  `clk_core`    400 ps       0            400 ps        0
-`scan_out`, in functional mode
-every port but the resets, shift    `clk_scan`    5 ns         0            5 ns          0
-=================================== ============= ============ ============ ============= =============
-
-- For an input, the chip's path from its launching clock edge to the pin may take at most the input maximum,
-  measured against the reference, and must not change the pin before the reference (a minimum of 0).
-- For an output, the chip has the output maximum from the pin to its capturing register, its setup included,
-  and its hold must be met with no delay outside the block.
-- The `axil_` budgets count from the control clock's rising edge, that is from the core edges that `ctrl_phase`
-  marks, against a period of 1,778 ps.
-- In the functional mode `scan_en` is held at 0, so a scan input reaches no register, and the setup paths from
-  `scan_in` are false. That exception has its own constraint file in the hand-off, with its proof run by
-  `make scan-inputs`. Hold from `scan_in` is still checked.
-
-The partitions inside have budgets of their own (533 ps of the cycle outside each partition port). They are kept in
-the repository's budget table, to which `make check-budget-sdc` holds each partition's constraints, and they
-concern the chip only as part of the block's own timing.
-
-Pins that miss their budget in the flat timing on the top's layout-7 (`make flat-timing`): none at the block's
-pins. Two paths between the top and the sequencer miss inside the block, by 0.1 ps of setup at SS (`core_n_reg`
-to `u_seq/rst_q_reg/D`) and by under 0.05 ps of hold at FF (`u_seq/rd_line_reg[27]` to
-`u_noc_read/entry[7].line_reg[27]/D`). The top's sign-off passes on both. The partitions' timing models now carry
-their own derates in their setup and hold values and measure their clock-to-output tables, and the flat misses
-of the top's layout-6 on link inputs (hold -5.7 ps) and on `cpl_data[51]` (setup -3.5 ps) are closed.
-
-Scan
-----
-
-`scan_mode` and `scan_en` must be held low in functional operation. In shift both are high, every chain shifts on
-`clk` at 100 MHz, and the budgets of the shift row above apply. Capture, with `scan_en` low and `scan_mode` high,
-has no constraints of its own in either mode.
-
-The block has 24 chains at its pins. The scan flops have only an inverted output, so a chain delivers its pattern
-inverted once for each flop. The lengths below were traced by `make check-scan` on the slice's layout-9, the
-sequencer's layout-4 and the top's layout-7, whose shift simulation passes on every chain. The chains are stitched
-at placement, so they hold for every later layout built on the same placement.
-
-============= =============================== ============================= ==================================
-chains        through                         flops a chain                 inverting
-============= =============================== ============================= ==================================
-0 to 15       slice i, chains `4i` to `4i+3`  1,046                         none
-16 to 19      the sequencer                   2,167, 2,168, 2,168, 2,168    chain 16
-20 to 23      the top's own flops             1,171, 1,172, 1,171, 1,172    chains 20 and 22
-============= =============================== ============================= ==================================
-
-Where one of the top's chains passes between the core and control domains, a `DLLx1` lockup latch joins them.
-The flat timing on the top's layout-7 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
-which are named for chain 23. In shift, `make flat-timing` on these layouts passes at SS and FF, and the top's
-sign-off passes setup and hold in shift at every corner.
-
-Power
------
-
-The block has one supply domain. Its grid ends in straps on M8 (horizontal) and M9 (vertical), and its supply pins
-are the M9 straps. The chip's grid lands on them from above.
-
-========= ======== ========= ======= ======= ============ ============================== =====================
-net       layer    straps    width   pitch   first strap  span                           make target
-========= ======== ========= ======= ======= ============ ============================== =====================
-`VSS`     M9       17        1.6 um  21.6 um x 4.28 um    y 2.151 to 159.849 um          `make handoff`
-`VDD`     M9       17        1.6 um  21.6 um x 6.68 um    y 2.151 to 159.849 um          `make handoff`
-grid      M8       both nets 1.6 um  21.6 um                                             `make floorplan`
-========= ======== ========= ======= ======= ============ ============================== =====================
-
-The static drop allowed inside the block is 3% of the supply on each rail, measured from feed points on its M9
-straps. The drop in the chip's own grid up to those points is outside this share.
-
-================================= ============ ================ ============================================
-level                             share        at 0.70 V (TT)   measured
-================================= ============ ================ ============================================
-top grid, to each partition       1.5%         10.5 mV          1.18% on the top's layout-7 (87d8420)
-each slice, from its pins         1.5%         10.5 mV          1.03% on the slice's layout-9 (1a7b1bc)
-the sequencer, from its pins      1.5%         10.5 mV          0.59% on the sequencer's layout-4 (1a7b1bc)
-a partition cell, in all          3%           21 mV
-================================= ============ ================ ============================================
-
-The measured shares come from sign-off's ir check of each level on the layouts now signed off.
-
-The IR drop check rests on the SRAMs drawing what they really draw. Each of the 18 SRAMs must draw at least 3 mW
-in the check, and nothing is added unless clock gating takes one below that. Its timing model charges about 6 mW
-at full rate.
-
-======================================== ============ ============ ============ ===========================
-run (typical corner, bench activity)     total        SRAMs        standard     make target
-                                                                   cells
-======================================== ============ ============ ============ ===========================
-`workload`, 2,048-cycle window           171.1 mW     111.3 mW     59.9 mW      `make idle-power`
-`idle`, 3,000-cycle window               9.3 mW       2.3 mW       7.0 mW       `make idle-power`
-======================================== ============ ============ ============ ===========================
-
-========================================== ============ ============ =============================================
-figure                                     value        limit        make target
-========================================== ============ ============ =============================================
-idle against full load, standard cells     11.63%       at most 15%  `make idle-power`
-least SRAM in sign-off's power run         5.969 mW     at least     `make sram-power`
-                                                        3 mW
-========================================== ============ ============ =============================================
-
-Hand-off
---------
-
-================================ ======================================================= ===========================
-item                             contents                                                where
-================================ ======================================================= ===========================
-GDS                              the top's layout with the partitions' layouts merged in `make handoff`, listed in
-                                                                                         the manifest
-LEF                              the block's abstract (outline, pins and obstructions),  `make handoff`, committed
-                                 and each partition's abstract
-Liberty                          timing models at SS, TT and FF, each written in a       `make handoff`, committed
-                                 session of its own, with the `clk` pin's insertion as
-                                 the minimum and maximum clock tree paths
-netlist                          the netlist of each level                               `make handoff`, listed in
-                                                                                         the manifest
-SPEF                             parasitics of each level                                `make handoff`, listed in
-                                                                                         the manifest
-SDC                              the constraints of each level for `func` and `shift`,   `make handoff`, committed
-                                 which carry the pin budgets above, and the top's
-                                 functional scan exceptions
-partition budgets                the budget table of the partition ports                 repository only
-clock arrival table              arrivals at every partition clock port and SRAM clock   `make clock-table`, not
-                                 pin, with each level's flops' mean, at SS and FF        gathered
-manifest                         each file's size, hash, make target, layouts and the    `make handoff`, committed
-                                 commit that gathered it
-================================ ======================================================= ===========================
-
-`make handoff` does not gather the partition budget table or the clock arrival table. `make clock-table` writes
-the arrival table at each run, with the early, middle and late arrival of every partition clock port and SRAM
-clock pin and the spread of each group of port registers, and its table from the layouts above is kept in the
-repository.
-
-Estimates and open items
-------------------------
-
-The SRAM `fakeregfile_128x64` has a typical timing view only, derated by 10% at SS and FF. Every figure that
-passes through an SRAM is therefore an estimate: its read and write timing inside the partitions, its power, the
-IR drop that it draws and the power totals above. The power figures rest on testbench activity at the typical
-corner.
-
-Every level has SIGNOFF PASS on these layouts: the slice and the sequencer on 28 checks each, and the top on 30
-with both partitions in place. The sign-off misses of the earlier layouts (the top's setup into a clock gate
-enable, its clock pin slew and one signal slew, and the slice's die area, capacitance and slew on one net) are
-closed. What stays open is listed in sign-off's pending list, with its figure, and in the checks below that are
-not on that list.
-
-======================================= =========================================================== ===============
-item                                    figure on layouts 9, 4 and 7                                make target
-======================================= =========================================================== ===============
-flat timing, functional mode            setup -0.1 ps at SS, `core_n_reg` to `u_seq/rst_q_reg/D`;   `make
-                                        hold under -0.05 ps at FF, from `u_seq/rd_line_reg[27]`     flat-timing`
-flat timing, shift                      passes at SS and FF                                         `make
-                                                                                                    flat-timing`
-port registers about their mean         top 35.1 ps at SS and 38.7 ps at FF, each slice 25.2 ps,    `make
-                                        against 20 ps                                               clock-table`
-timing models against their netlists    clock-to-output arcs up to 5.7 ps optimistic at 4 fF,       `make
-                                        outside 1% or 0.5 ps in six of the nine models, no arc      check-liberty`
-                                        missing
-partition port budgets                  19 flags at SS (15 port groups) and 9 at FF, read only for  `make budgets`
-                                        the slice's link-input hold, no budget changed
-======================================= =========================================================== ===============
-
-The last two rows are not on the pending list. Until the timing models pass their check, the chip should take
-the clock-to-output arcs of the models as unconfirmed.
 
 Sources of the figures
 ----------------------

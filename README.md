@@ -79,8 +79,12 @@ Open:
 - the top's port registers, 35.1 ps about their mean at SS and 38.7 ps at FF against 20 ps, and the slices'
   25.2 ps (signoff/pending);
 - flat timing (signoff/pending): -0.1 ps of setup at SS and under 0.05 ps of hold at FF, both on paths between
-  the top and the sequencer, not yet read in detail;
-- make budgets flags 19 port groups at SS and 9 at FF (runs/budgets_layout7.txt); no budget was changed;
+  the top and the sequencer. The setup path is the core reset into the sequencer, behind a weak top buffer and
+  two hold cells inside the sequencer; the hold path is the sequencer's read data to the top, where the
+  sequencer's timing model gives its late clock-to-output for early paths too;
+- make budgets flags 19 port groups at SS and 9 at FF (runs/budgets_layout7.txt); read port by port
+  (runs/budgets_layout7_reading.txt), every flagged group meets timing over the whole path but for the two flat
+  paths above, and no budget was changed;
 - `make signoff` has not been run end to end from an empty build folder, so no release commit is named yet.
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
