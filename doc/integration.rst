@@ -187,6 +187,39 @@ to `u_seq/rst_q_reg/D`) and by under 0.05 ps of hold at FF (`u_seq/rd_line_reg[2
 their own derates in their setup and hold values and measure their clock-to-output tables, and the flat misses
 of the top's layout-6 on link inputs (hold -5.7 ps) and on `cpl_data[51]` (setup -3.5 ps) are closed.
 
+Clock and hold risks
+--------------------
+
+The plan names four risks of the clock plan. Each has a make target whose two reports, at SS and FF on the
+layouts above, are kept in the repository; the figures below come from those runs (`make crossings`,
+`make sram-read`, `make clock-gates`, `make hold-classes`, run at 8ae4486 and 0bfb021, which change no build
+input).
+
+- Paths across partition boundaries (`make crossings`). Of the 6,457 setup endpoints at SS that start outside
+  their own partition, one misses: the core reset from the top into the sequencer, -0.1 ps, the flat miss
+  above. The next worst are the link inputs of slice 3, from 6.4 ps, whose capture registers take the clock 80
+  to 84 ps before the launch edge from which the input's constraint counts. Hold at FF misses on one of 6,477 endpoints, by under 0.05 ps:
+  the sequencer's read data to the top's NoC read entries, where the top's capture registers take the clock
+  about 47 ps after the sequencer's launch registers; the next nine are within 1.7 ps. The worst hold path of
+  each crossing endpoint carries 2,575 hold buffers at FF (262.8 um2), almost all on inputs into the slices
+  and the sequencer.
+- Slice SRAM read paths (`make sram-read`). The 16 slice SRAM clock pins arrive 12.4 to 17.3 ps before their
+  slice's flop mean at SS and 5.1 to 13.2 ps before it at FF, and the read path's least setup slack is
+  545.3 ps at SS, so the 218 ps access and the staging mux have ample room.
+- Clock gates near the root (`make clock-gates`). The top's three gates sit one cell below the root and add
+  13.6 ps at SS (8.0 ps at FF); each partition's entry gate sits behind its clock port buffer and adds 16.5 ps
+  (slices) or 17.9 ps (sequencer) at SS. The other branches match them with delay cells on the trunk ahead of
+  each partition's clock port (between 1 and 11 of them). The core leaves behind a gate have a mean of
+  492.4 ps at SS and those behind none 483.9 ps, 8.4 ps apart.
+- Hold buffers by path class (`make hold-classes`): slice 4.55%, sequencer 4.74% and top 8.71% of standard-cell
+  area, 5.33% over the block (10,697 buffers). At the top, scan shifts from register to register take
+  4.51% and NoC inputs 2.81%, almost all of them into the outbound data registers; in the partitions the
+  internal scan shifts take most (2.23% of the slices' cells, 4.19% of the sequencer's).
+
+The arrival table at every partition clock port and SRAM clock pin (`make clock-table`) is also written as
+runs/volery_cce/clock_arrivals.csv, with the minimum, mean and maximum at SS and FF and the block's clock-port
+insertion that the chip's tree must balance.
+
 Scan
 ----
 

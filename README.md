@@ -45,7 +45,7 @@ layouts are those above.
 | core skew across both levels | at most 100 ps | 66.5 ps at SS, 71.9 ps at FF | as above |
 | port registers about their mean | within 20 ps (plan); 44.45 ps in sign-off | top 35.1 ps at SS and 38.7 ps at FF (**open**), slices 25.2 ps (**open**), sequencer 13.8 ps | as above |
 | SRAM clock pins | at or before their level's flop mean | all 36 | as above |
-| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 8.71%, 5.33% over every level | `make figures`, runs/volery_cce/figures_layout7.txt; by class on layout-6 in runs/volery_cce/hold_classes.txt |
+| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 8.71%, 5.33% over every level | `make figures`, runs/volery_cce/figures_layout7.txt; by class on layout-7 in runs/volery_cce/hold_classes.txt (`make hold-classes`) |
 | idle power against full load | at most 15% | 11.67%: 7.00 mW against 59.96 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout7.txt |
 | SLVT share of cells | at most 32% | 8.47% slice, 6.66% sequencer, 7.27% top | `make figures` |
 | utilization at the start | 53% per partition | 53.1% slice, 52.6% sequencer | as above |
