@@ -107,21 +107,33 @@ folder it builds everything.
 step                         what it runs
 ============================ =====================================================================================
 layouts                      `make final-cce_slice final-cce_seq final-volery_cce`, every stage of every level
+handoff                      `make handoff`, which gathers every level's views into build/handoff, so that the
+                             top's rebuilt check compares the committed hand-off views with the views just built
 sign-off                     `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` for the slice, the
                              sequencer and then the top, which writes each level's main figures to the sign-off
                              table
 own checks                   `flat-timing`, `clock-table`, `figures`, `idle-power`, `sram-power`, `scan-inputs`,
-                             `check-scan`, `check-four-state`, `budgets`, `handoff` and `check-liberty`, in that
-                             order. The flat, scan and power checks take the layouts as they stand, and
-                             `make handoff` first brings every level's views up to date
+                             `check-scan`, `check-four-state`, `budgets` and `check-liberty`, in that order, on
+                             the layouts just built
 ============================ =====================================================================================
 
 The run stops at the first failure, which is a verdict of FAIL or ERROR or an own check that fails. A verdict of
-OPEN, where every miss stands on the pending list, goes on. The start and end of every step are written to
-`build/signoff_steps.txt`, and the run ends with the line "make signoff passed".
+OPEN, where every miss stands on the pending list, goes on. An own check that fails is treated the same way when
+`scripts/open_step.sh` finds in its output every verdict that the check must give and finds each miss to be of
+the kind that a row of the pending list names: `flat-timing` with the row `flat_timing` (functional mode only,
+both shift verdicts PASS), `clock-table` with `port_register_spread` (every miss a port-register spread) and
+`budgets` with `port_budgets` (both corners' verdicts given, and each partition's SDC following the table). Such
+a step is written as OPEN and the run goes on. The start, end or OPEN of every step is written to
+`build/signoff_steps.txt`, and the run ends with the line "make signoff passed", or "make signoff ended OPEN"
+followed by the open steps. The script was seen to refuse five altered logs (runs/release/open_step_probe.txt).
 
-`make handoff` runs before the sign-off of the levels (flow/release.mk), so the top's rebuilt check compares the
-committed hand-off views with the views just built.
+Steps run side by side where they read different files, up to `SIGNOFF_JOBS` (6) at once: the layouts step
+builds the slice and the sequencer together, the partitions' sign-offs run together before the top's, and the
+own checks run beside them in four chains (the flat checks, which share build/flat, one after another; the two
+power checks; figures, `check-scan` and `check-four-state`; and `budgets` and `check-liberty` alone). Each
+OpenROAD stage keeps its fixed 8 threads and each check its own count. After a failure no further step starts,
+and the run fails once the steps already running have ended. `scripts/signoff_step.sh` runs each step and keeps
+its output in `build/signoff_logs/`.
 
 `make signoff` does not run the following:
 
