@@ -381,5 +381,9 @@ sign-off and its ir check, every level slice layout-9 and sequencer layout-4, bu
 `make check-scan`                      slice layout-9, sequencer layout-4, top layout-7        top e3d4c49
 ====================================== ======================================================= =================
 
+`make signoff` at 4bee718 (release 1.0) rebuilt these layouts from an empty build folder, identical in their
+netlists, DEFs, databases and views, and its sign-offs and own checks gave the same figures as above
+(runs/release/make_signoff_4bee718.txt).
+
 Where the commit is not recorded, the run's record names its layouts but not the commit of the checkout. Later
 commits change no input of the layouts' builds.

@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 of Volery-CCE is the block as `make signoff` builds and checks it from a clean checkout, with the tools,
-kit and settings below. The release commit is given in the README's release section.
+kit and settings below. The release commit is 4bee718, as the README's release section says.
 
 Tools
 -----
@@ -58,43 +58,61 @@ script default            2       model runner            `make model`, one thre
 Stage times
 -----------
 
-The run table has no column for time. Four of the times below are in its notes, and the others are in the run
-records of the layouts named. The released layouts (the slice's layout-7, the sequencer's layout-3 and the top's
-layout-4, built at 7c5fca9) have no stage times in a committed record, apart from their sign-off runs. The stage
-runner writes each stage's time as the last line of its log, and `make signoff` writes the start and end of each
-of its steps, so the times of the release build can be entered here from that build.
+The release build ran `make -j2 signoff` in a fresh clone at 8ae4486 with an empty build folder, from
+07:06:58 to 10:30:21 UTC on 2026-12-23: the layouts step took 3 h 1 min (10,866 s) and the hand-off step 22 min,
+with the slice and the sequencer built side by side, each stage at 8 threads, and make's other job building the
+top's synthesis. That run was then stopped as the slice's sign-off began, and `make signoff` went on in the same
+clone at 4bee718, which changes only the order of `make signoff`'s steps, the CI's sign-off folders and
+documents after 8ae4486; its layouts and hand-off steps found every stage up to date (8 s and 13 s). Each
+stage's time below is the stage runner's, from the first run's output. Other runs shared the machine at times:
+the four clock and hold analyses (4 threads) from 07:13 to 07:50, the idle breakdown from 07:52 to 07:58 and a CI
+dry run (8 threads at most) from 08:46 to 09:07.
 
-============================================ =========== ========== ======= ================= ============================================
-stage                                        level       layout     commit  time              record
-============================================ =========== ========== ======= ================= ============================================
-synthesis, 1 thread                          slice       synth-1    66b5611 35 s              First synthesis
-synthesis, 1 thread                          sequencer   synth-1    66b5611 128 s             First synthesis
-synthesis, 1 thread                          top         synth-1    66b5611 36 s              First synthesis
-floorplan, scan, placement, views, 8 threads slice       place-1    66b5611 32, 30, 114, 35 s Placement of the three levels
-floorplan, scan, placement, views, 8 threads sequencer   place-1    66b5611 36, 34, 464, 51 s Placement of the three levels
-floorplan, scan, placement, 8 threads        top         place-1    66b5611 36, 31, 149 s     Placement of the three levels
-clock tree, 8 threads                        slice       layout-3   eba2a95 112 s             Closing the partitions' clock trees and hold
-repair, 8 threads                            slice       layout-3   eba2a95 84 s              Closing the partitions' clock trees and hold
-routing, 8 threads                           slice       layout-3   eba2a95 1,102 s           Closing the partitions' clock trees and hold
-repair after routing                         slice       layout-3   eba2a95 1,186 s           the run table
-finishing, 8 threads                         slice       layout-3   eba2a95 80 s              Closing the partitions' clock trees and hold
-views, 8 threads                             slice       layout-3   eba2a95 210 s             Closing the partitions' clock trees and hold
-clock tree                                   sequencer   layout-1   6eb440d 263 s             First layout of the partitions
-repair                                       sequencer   layout-1   6eb440d 448 s             First layout of the partitions
-detailed routing                             sequencer   layout-2   4cf0036 3,290 s           the run table
-finishing                                    sequencer   layout-1   6eb440d 176 s             First layout of the partitions
-repair                                       top         layout-1   6c63022 163 s             First layout of the top level
-routing                                      top         layout-3   8372f66 1,287 s           the run table
-repair after routing                         top         layout-3   19ca8cc 1,211 s           the run table
-finishing, extraction, GDS and merge         top         layout-1   6c63022 168 s             First layout of the top level
-sign-off                                     slice       layout-7   7c5fca9 490 s             the sign-off excerpt
-sign-off                                     sequencer   layout-3   7c5fca9 649 s             the sign-off excerpt
-sign-off                                     top         layout-4   7c5fca9 674 s             the sign-off excerpt
-`make check-scan`                            every level 6, 2 and 3 8207b78 333 s             Scan shift, four-state and netlist checks
-============================================ =========== ========== ======= ================= ============================================
+============ ============ ==========
+level        stage          time (s)
+============ ============ ==========
+slice        synth                39
+slice        floorplan            19
+slice        scan                 18
+slice        place                81
+slice        cts                  80
+slice        abstract             25
+slice        repair               89
+slice        route               868
+slice        eco                 984
+slice        final                87
+slice        views               612
+sequencer    synth               108
+sequencer    floorplan            21
+sequencer    scan                 17
+sequencer    place               377
+sequencer    cts                 226
+sequencer    abstract             53
+sequencer    repair              332
+sequencer    route             2,455
+sequencer    eco               2,107
+sequencer    final               212
+sequencer    views             1,121
+top          synth                40
+top          floorplan            28
+top          scan                 25
+top          place               156
+top          cts                 129
+top          repair              100
+top          balance             155
+top          route             1,709
+top          eco               1,343
+top          final               184
+top          views             1,324
+slice        all stages        2,902
+sequencer    all stages        7,029
+top          all stages        5,193
+============ ============ ==========
 
-A sign-off time is the time at which its last check finished, as the excerpt prints it. The layouts of
-`make check-scan` are the slice's, the sequencer's and the top's.
+The rebuilt layouts are the signed-off ones. Compared with `cmp` against the builds of layout-9, layout-4 and
+layout-7: every level's final netlist and DEF, the top's routed, ECO and final databases, every timing model and
+every file of the committed hand-off folder are the same byte for byte, and the partitions' SPEF differ only in
+the date line. The GDS files were not compared beyond their checksums, which differ.
 
 Sign-off run
 ------------
@@ -150,8 +168,25 @@ Checks not run
 
 Every check of the release that was not run, or could not run, is listed here with its reason at the release.
 
-+-------------------------+-------------+-----------------------------------+-----------------------------------+
-| check                   | level       | reason                            | what covers it instead            |
-+=========================+=============+===================================+===================================+
-|                         |             |                                   |                                   |
-+-------------------------+-------------+-----------------------------------+-----------------------------------+
+=============================== ============= ======================================================================
+check                           level         reason and what covers it instead
+=============================== ============= ======================================================================
+`make model`                    block         `rumur` is not installed on this machine; the protocol and pipeline
+                                              models were not run for the release. The testbench runs in
+                                              sign-off's bench and gatesim checks cover the same cases by
+                                              simulation, not by model checking.
+`make check-floorplan`,         block         not part of `make signoff`; `check-floorplan` for the slice runs in
+`make check-own-cases` and the                CI, and the bad inputs of `tests/cases` were run when each check
+other `tests/cases` targets                   was written (runs/own_checks.rst), not at the release commit.
+`make crossings`, `sram-read`,  top           not part of `make signoff`; run on the same layouts at 8ae4486 and
+`clock-gates`, `hold-classes`,                0bfb021 and at c6a567a (idle breakdown), whose build inputs are
+`idle-breakdown`                              those of the release.
+`make pictures`                 every level   not part of `make signoff`; the pictures were drawn on the same
+                                              layouts at 716d22d.
+GDS comparison                  every level   the rebuilt GDS files were not compared with earlier builds beyond
+                                              their checksums, which differ (stream-out dates); sign-off's drc and
+                                              lvs ran on the rebuilt GDS.
+=============================== ============= ======================================================================
+
+The release run's own checks that ended OPEN are on sign-off's pending list: `flat-timing` (flat_timing),
+`clock-table` (port_register_spread) and `budgets` (port_budgets).
