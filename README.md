@@ -103,8 +103,8 @@ OPEN: every sign-off is SIGNOFF PASS (slice 28 checks, sequencer 28, top 30), ev
 whose misses are the pending rows flat_timing, port_register_spread and port_budgets
 (runs/release/make_signoff_4bee718.txt, runs/release/signoff_steps_*.txt). The rebuilt netlists, DEFs, databases, timing models
 and hand-off views are byte for byte those of the layouts above (SPEF differ in their date line).
-`signoff run --release` passed on these same layouts at every level (slice and sequencer at 1d95f6b and 45f7599,
-top at d7f84ad; 29, 29 and 31 checks); its runs at 4bee718 had not ended when this record was written.
+`signoff run --release` at 4bee718 on the rebuilt layouts passes at every level: slice 29 checks, sequencer 29,
+top 31 (runs/release/release_*.txt).
 doc/release.rst records the tools, thread counts, run times and the checks not run.
 
 ## Tools
