@@ -382,7 +382,8 @@ sign-off and its ir check, every level slice layout-9 and sequencer layout-4, bu
 ====================================== ======================================================= =================
 
 `make signoff` at 4bee718 (release 1.0) rebuilt these layouts from an empty build folder, identical in their
-netlists, DEFs, databases and views, and its sign-offs and own checks gave the same figures as above
+netlists, DEFs, databases and views. Every level passed sign-off again, and the own checks gave the figures
+above for flat timing, the port-register spread, idle power and SRAM power
 (runs/release/make_signoff_4bee718.txt).
 
 Where the commit is not recorded, the run's record names its layouts but not the commit of the checkout. Later

@@ -110,9 +110,9 @@ top          all stages        5,193
 ============ ============ ==========
 
 The rebuilt layouts are the signed-off ones. Compared with `cmp` against the builds of layout-9, layout-4 and
-layout-7: every level's final netlist and DEF, the top's routed, ECO and final databases, every timing model and
-every file of the committed hand-off folder are the same byte for byte, and the partitions' SPEF differ only in
-the date line. The GDS files were not compared beyond their checksums, which differ.
+layout-7: every level's final netlist and DEF, every level's routed, ECO and final databases, every timing model
+and every file of the committed hand-off folder are the same byte for byte, and every level's SPEF differs only
+in its date line. The GDS files were not compared beyond their checksums, which differ.
 
 Sign-off run
 ------------
@@ -172,19 +172,19 @@ Every check of the release that was not run, or could not run, is listed here wi
 check                           level         reason and what covers it instead
 =============================== ============= ======================================================================
 `make model`                    block         `rumur` is not installed on this machine; the protocol and pipeline
-                                              models were not run for the release. The testbench runs in
-                                              sign-off's bench and gatesim checks cover the same cases by
-                                              simulation, not by model checking.
+                                              models were not run for the release. Sign-off's bench and
+                                              gatesim checks passed; they simulate the review's cases but
+                                              do not explore every state as the models do.
 `make check-floorplan`,         block         not part of `make signoff`; `check-floorplan` for the slice runs in
-`make check-own-cases` and the                CI, and the bad inputs of `tests/cases` were run when each check
-other `tests/cases` targets                   was written (runs/own_checks.rst), not at the release commit.
+`make check-own-cases` and the                CI. The bad inputs of `tests/cases` were not run at the release
+other `tests/cases` targets                   commit.
 `make crossings`, `sram-read`,  top           not part of `make signoff`; run on the same layouts at 8ae4486 and
 `clock-gates`, `hold-classes`,                0bfb021 and at c6a567a (idle breakdown), whose build inputs are
 `idle-breakdown`                              those of the release.
 `make pictures`                 every level   not part of `make signoff`; the pictures were drawn on the same
                                               layouts at 716d22d.
 GDS comparison                  every level   the rebuilt GDS files were not compared with earlier builds beyond
-                                              their checksums, which differ (stream-out dates); sign-off's drc and
+                                              their checksums, which differ; sign-off's drc and
                                               lvs ran on the rebuilt GDS.
 =============================== ============= ======================================================================
 

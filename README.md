@@ -102,7 +102,7 @@ changes only the order of make signoff's steps, CI's sign-off folders and docume
 OPEN: every sign-off is SIGNOFF PASS (slice 28 checks, sequencer 28, top 30), every own check passes but three
 whose misses are the pending rows flat_timing, port_register_spread and port_budgets
 (runs/release/make_signoff_4bee718.txt, runs/release/signoff_steps_*.txt). The rebuilt netlists, DEFs, databases, timing models
-and hand-off views are byte for byte those of the layouts above (SPEF differ in their date line).
+and hand-off views are byte for byte those of the layouts above; every level's SPEF differs only in its date line.
 `signoff run --release` at 4bee718 on the rebuilt layouts passes at every level: slice 29 checks, sequencer 29,
 top 31 (runs/release/release_*.txt).
 doc/release.rst records the tools, thread counts, run times and the checks not run.
