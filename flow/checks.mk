@@ -85,7 +85,7 @@ figures: $(FLAT_LAYOUTS)
 # Reports on the clock plan's known risks, one flat session a corner: paths across partition boundaries, the
 # slices' SRAM read paths, the clock gates near the root and the hold buffers by path class. Each keeps its two
 # reports in runs/volery_cce, headed by the target, the commit and ANALYSES_LAYOUTS.
-ANALYSES := crossings sram-read clock-gates hold-classes
+ANALYSES := crossings sram-read clock-gates hold-classes scan-paths
 ANALYSES_LAYOUTS ?= the routed layouts in the build folder
 COMMIT = $(shell git describe --always --dirty)
 
@@ -103,7 +103,7 @@ $(ANALYSES): $(FLAT_LAYOUTS)
 # Every bad input under tests/cases must make its analysis fail.
 check-analyses-cases: $(FLAT_LAYOUTS)
 	@status=0; \
-	for check in crossings sram_read clock_gates hold_classes; do \
+	for check in crossings sram_read clock_gates hold_classes scan_paths; do \
 		FLAT_THREADS=$(FLAT_THREADS) sh tests/cases/$$check/run.sh || status=1; \
 	done; \
 	exit $$status

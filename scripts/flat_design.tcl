@@ -22,8 +22,8 @@ proc flat_mode_sdc {mode} {
     return [mode_sdc volery_cce $mode]
 }
 
-# Constraints that sign-off reads after a mode's own: the functional mode's false setup paths from the scan
-# inputs, which the flow's stages do not read.
+# Constraints that sign-off and the flow's stages read after a mode's own: the functional mode's false setup
+# paths from the scan inputs.
 proc flat_extra_sdc {mode} {
     if {[info exists ::env(FLAT_SDC)]} { return {} }
     return [dict get {func {constraints/volery_cce.func_scan.sdc} shift {}} $mode]

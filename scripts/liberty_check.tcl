@@ -15,6 +15,16 @@ set parasitics [setting LIBERTY_SPEF $handoff_dir/$level.spef]
 set slews [setting LIBERTY_SLEWS $build_dir/views/input_slews_$corner.txt]
 set name ${level}_$corner
 
+# The views table setup and hold by the input's slew. Besides the slews that the views were written at, every
+# data input is timed at this slew, which lies between two of the tables' points, so that the tables and
+# their interpolation are compared with the netlist where the top drives an input slower than the partition's
+# own constraints do.
+set table_slew 96
+
+# The fast view, which the chip times hold with, holds each output's earliest arrival; the slow and typical
+# views the latest. The other arrival is reported, not judged.
+set output_kind [expr {$corner eq "FF" ? "clock_to_output_early" : "clock_to_output_late"}]
+
 # TOLERANCE
 # A model figure may differ from the netlist's by 1% or 0.5 ps, whichever is larger: the bar that sign-off
 # sets for a rebuilt Liberty. Setup, hold, insertion and the clock-to-output tables are measured on this
@@ -58,7 +68,7 @@ proc time_ps {value} {
     return [sta::time_sta_ui $value]
 }
 
-proc port_figures {} {
+proc port_figures {{suffix ""} {outputs 1}} {
     set figures {}
     foreach port [get_ports [all_inputs -no_clocks]] {
         set pin [sta::get_port_pin_error port $port]
@@ -73,14 +83,15 @@ proc port_figures {} {
                     set value [expr {$side eq "max" ? $data - $clock + $margin : $clock - $data + $margin}]
                     if {$found eq "" || $value > $found} { set found $value }
                 }
-                if {$found ne ""} { dict set figures [list $check [get_full_name $port] $edge] $found }
+                if {$found ne ""} { dict set figures [list $check$suffix [get_full_name $port] $edge] $found }
             }
         }
     }
+    if {!$outputs} { return $figures }
     foreach port [get_ports [all_outputs]] {
         set pin [sta::get_port_pin_error port $port]
         foreach edge {rise fall} {
-            foreach side {max min} kind {clock_to_output clock_to_output_early} {
+            foreach side {max min} kind {clock_to_output_late clock_to_output_early} {
                 set path_end [lindex [find_timing_paths -${edge}_to $pin -path_delay $side \
                     -group_path_count 1 -endpoint_path_count 1] 0]
                 if {$path_end ne ""} {
@@ -181,6 +192,8 @@ if {[catch {
     set_load 4 [all_outputs]
     set_context
     set model_figures [dict merge [port_figures] [insertion_figures]]
+    set_input_transition $table_slew [all_inputs -no_clocks]
+    set model_figures [dict merge $model_figures [port_figures _at_$table_slew 0]]
 
     # NETLIST
     # The level's functional constraints, with its scan-input exceptions where it has them, are read as the
@@ -213,10 +226,13 @@ if {[catch {
     # Setup and hold carry the level's derates, since a timing check takes no derate where the model is used;
     # clock-to-output and insertion are taken without them, since the chip derates those arcs itself.
     set derated [port_figures]
+    set_input_transition $table_slew [all_inputs -no_clocks]
+    set derated [dict merge $derated [port_figures _at_$table_slew 0]]
+    input_slews
     unset_timing_derate
     set netlist_figures [dict merge [port_figures] [insertion_figures]]
     dict for {key value} $derated {
-        if {[lindex $key 0] in {setup hold}} { dict set netlist_figures $key $value }
+        if {[lindex $key 0] ni {clock_to_output_late clock_to_output_early}} { dict set netlist_figures $key $value }
     }
 } message]} {
     say "liberty check $name: CANNOT RUN: $message"
@@ -224,9 +240,9 @@ if {[catch {
 }
 
 # COMPARISON
-# The model has one clock-to-output table, the late one, which serves early paths as well. The early
-# figures are reported against the netlist's earliest arrival but not judged, since no table holds them.
-set judged {setup hold clock_to_output insertion_min insertion_max}
+# The model has one clock-to-output table, which serves early and late paths alike: the corner's kind is
+# judged, the other reported against the netlist's other arrival.
+set judged [list setup hold setup_at_$table_slew hold_at_$table_slew $output_kind insertion_min insertion_max]
 set channel [open $out_dir/$name.tsv w]
 puts $channel "kind\tport\tedge\tmodel_ps\tnetlist_ps\tdifference_ps\tover"
 set worst {}
@@ -257,7 +273,7 @@ foreach key [lsort -unique [concat [dict keys $model_figures] [dict keys $netlis
 close $channel
 
 set failed_kinds {}
-foreach kind [concat $judged clock_to_output_early] {
+foreach kind [concat $judged [lsearch -all -inline -not -exact {clock_to_output_late clock_to_output_early} $output_kind]] {
     if {![dict exists $worst $kind]} {
         say [format "%-21s no arcs" $kind]
         if {$kind in $judged} { lappend failed_kinds $kind }

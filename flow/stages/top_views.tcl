@@ -51,12 +51,7 @@ foreach command $dropped {
     rename $command {}
     rename sdc_$command $command
 }
-set channel [open $slew_file]
-foreach line [split [string trim [read $channel]] \n] {
-    lassign $line port edge side value
-    set_input_transition -$edge -$side $value [get_ports $port]
-}
-close $channel
+view_input_slews $slew_file
 
 # write_timing_model gives arcs only to clocks defined at a port of the block, so the AXI4-Lite ports would
 # have none against the control clock, which is generated inside. Without that definition the core clock
@@ -69,10 +64,12 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
 # VIEWS
+# The fast view, which the chip times hold with, takes each output's earliest arrival, the others the latest.
+set output_side [expr {$role eq "fast" ? "min" : "max"}]
 set library $dir/${level}_$tag.lib
 write_timing_model -library_name ${level}_$tag -cell_name $level $library
-view_derate_checks $library $build_dir/final.spef clk_core
-view_output_tables $library $build_dir/final.spef clk_core
+view_derate_checks $library $build_dir/final.spef clk_core $slew_file
+view_output_tables $library $build_dir/final.spef clk_core $output_side
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $dir/$level.lef
 }

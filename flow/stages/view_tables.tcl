@@ -1,21 +1,35 @@
 # VIEW TABLES
-# write_timing_model writes its arcs with the derates set aside. Two kinds of figure are measured again in the
-# view's own session and written into the model after it.
+# write_timing_model writes its arcs with the derates set aside, and its setup and hold values as scalars at
+# the slews that stood at the inputs. Two kinds of figure are measured again in the view's own session and
+# written into the model after it.
 #
-# Setup and hold at the inputs. A timing check takes no cell or net derate where the model is used, so the
-# block's own derate on the data path behind an input and on the clock path to its capture registers must be
-# in the check's value. Without it, the top read a slice's link-input hold about 15 ps better than flat
-# timing did (lnk_rsp_data[114] on the slice's ninth layout at FF: 25.3 ps without derates, 10.7 ps with them).
-# Each setup and hold value takes the difference between the figure with the block's derates and without.
+# Setup and hold at the inputs, in tables by the input's slew. A timing check takes no cell or net derate where
+# the model is used, so the block's own derate on the data path behind an input and on the clock path to its
+# capture registers must be in the check's value. Without it, the top read a slice's link-input hold about
+# 15 ps better than flat timing did (lnk_rsp_data[114] on the slice's ninth layout at FF: 25.3 ps without
+# derates, 10.7 ps with them). A scalar value holds only at the slew it was taken at, while the top drives
+# some inputs far slower than the partition's own constraints assume: the sequencer's rst_n, taken at 30 ps
+# and driven at 160 ps on the top's seventh layout, passes two hold cells whose delay grows with that slew,
+# and its setup value at SS is 39 ps at 10 ps of slew and 98 ps at 160 ps. The top read 52 ps of slack on
+# that path where flat timing read -0.1 ps. Each value is therefore measured with the derates at each slew
+# of view_check_slews, and takes the difference between the figure without derates and the model's own value
+# at the port's slew, so that the model's value stands where it was taken.
 #
 # Clock-to-output. write_timing_model moves only the driving cell's delay with the load, taken as a lump at
 # the driver, and keeps the port wire's delay at its unloaded value. The load that the chip puts on a pin sits
 # at the far end of that wire, so each output's delay and transition are measured at every table load, with
 # the load beyond the pin's own capacitance set on the port. The parasitics are read again after each load,
 # because their reduction keeps the loads that stood when they were read. These arcs stay without derates,
-# since the chip's cell derate applies to them.
+# since the chip's cell derate applies to them. A model has one table an arc, which the chip reads for early
+# and late paths alike, while a corner's earliest and latest arrival differ by the cells' capacitance ranges
+# (u_seq/rd_line[27] at FF: 174.0 ps early, 183.1 ps late). The fast view, which the chip times hold with,
+# takes the earliest arrival; the slow and typical views, which it times setup with, take the latest.
 #
 # Both measurements time every port against the clock port with zero delay outside, as the model is written.
+
+# The input slews of the setup and hold tables, in ps. They reach from below the partitions' own driving
+# cell (about 13 ps) to beyond the slowest input that a top has given them (234 ps at SS).
+set view_check_slews {8 16 32 64 128 256}
 
 proc view_file_text {path} {
     set channel [open $path]
@@ -27,6 +41,16 @@ proc view_file_text {path} {
 proc view_write_text {path text} {
     set channel [open $path w]
     puts -nonewline $channel $text
+    close $channel
+}
+
+# Sets the input slews that the view's first session kept.
+proc view_input_slews {path} {
+    set channel [open $path]
+    foreach line [split [string trim [read $channel]] \n] {
+        lassign $line port edge side value
+        set_input_transition -$edge -$side $value [get_ports $port]
+    }
     close $channel
 }
 
@@ -69,22 +93,37 @@ proc view_check_figures {} {
     return $figures
 }
 
-# Adds to each setup and hold value of the model the change that the block's derates make to it. The derates
-# must be set, and are removed on return.
-proc view_derate_checks {model_file spef clock} {
+# Writes each setup and hold value of the model as a table by the input's slew, measured with the block's
+# derates, as described above. The derates must be set, and are removed on return; the input slews are those
+# of slew_file on return.
+proc view_derate_checks {model_file spef clock slew_file} {
+    global view_check_slews
     view_port_context $clock
     read_spef $spef
-    set derated [view_check_figures]
+    set inputs [get_ports [all_inputs -no_clocks]]
+    set derated {}
+    foreach slew $view_check_slews {
+        set_input_transition $slew $inputs
+        dict set derated $slew [view_check_figures]
+    }
+    view_input_slews $slew_file
     unset_timing_derate
     set plain [view_check_figures]
+
     set text [view_file_text $model_file]
+    set index [join [lmap slew $view_check_slews {format %.5f $slew}] {, }]
+    set template "  lu_table_template(view_check_slew) \{\n"
+    append template "    variable_1 : constrained_pin_transition;\n"
+    append template "    index_1(\"$index\");\n  \}\n"
+    set template_at [string first "  lu_table_template(" $text]
+    if {$template_at < 0} { error "views: the model has no table template" }
+    set text "[string range $text 0 [expr {$template_at - 1}]]$template[string range $text $template_at end]"
+
     set changed 0
     set least ""
     set most ""
-    dict for {key value} $derated {
+    dict for {key value} $plain {
         lassign $key check name edge
-        if {![dict exists $plain $key]} { error "views: $check at $name ($edge) has no path without derates" }
-        set difference [expr {$value - [dict get $plain $key]}]
         set found [view_pin_block $text $name]
         if {![llength $found]} { error "views: the model has no pin $name" }
         lassign $found start end block
@@ -96,17 +135,28 @@ proc view_derate_checks {model_file spef clock} {
         if {$table_at < 0 || $values_at < 0 || $values_end < 0} {
             error "views: no scalar $edge constraint in the $check arc at $name"
         }
-        set old [string range $block [expr {$values_at + 8}] [expr {$values_end - 1}]]
-        set block [string replace $block [expr {$values_at + 8}] [expr {$values_end - 1}] \
-            [format %.5f [expr {$old + $difference}]]]
+        set own [string range $block [expr {$values_at + 8}] [expr {$values_end - 1}]]
+        set values {}
+        foreach slew $view_check_slews {
+            if {![dict exists $derated $slew $key]} {
+                error "views: $check at $name ($edge) has no path at an input slew of $slew ps"
+            }
+            set difference [expr {[dict get $derated $slew $key] - $value}]
+            lappend values [format %.5f [expr {$own + $difference}]]
+            if {$least eq "" || $difference < $least} { set least $difference }
+            if {$most eq "" || $difference > $most} { set most $difference }
+        }
+        set table "${edge}_constraint(view_check_slew) \{\n"
+        append table "          index_1(\"$index\");\n"
+        append table "          values(\"[join $values {,}]\")"
+        set block [string replace $block $table_at [expr {$values_end + 1}] $table]
         set text [string replace $text $start $end $block]
         incr changed
-        if {$least eq "" || $difference < $least} { set least $difference }
-        if {$most eq "" || $difference > $most} { set most $difference }
     }
+    if {!$changed} { error "views: the model has no setup or hold value" }
     view_write_text $model_file $text
-    puts [format "views: %d setup and hold values take the block's derates, from %+.2f to %+.2f ps" \
-        $changed $least $most]
+    puts [format "views: %d setup and hold values tabled at %s ps of input slew, from %+.2f to %+.2f ps\
+        against the model's own" $changed [join $view_check_slews {, }] $least $most]
     return $changed
 }
 
@@ -116,8 +166,9 @@ proc view_table_values {text} {
 }
 
 # Measures each output's delay and transition at every load of its tables, without derates, and writes them
-# into the model.
-proc view_output_tables {model_file spef clock} {
+# into the model: the earliest arrival for side min, the latest for max.
+proc view_output_tables {model_file spef clock side} {
+    if {$side ni {min max}} { error "views: no side $side" }
     view_port_context $clock
     set text [view_file_text $model_file]
     set outputs {}
@@ -151,11 +202,11 @@ proc view_output_tables {model_file spef clock} {
             set pin [sta::get_port_pin_error port [get_ports $name]]
             set vertex [lindex [$pin vertices] 0]
             foreach edge {rise fall} {
-                set path_end [lindex [find_timing_paths -${edge}_to $pin -path_delay max -group_path_count 1 \
+                set path_end [lindex [find_timing_paths -${edge}_to $pin -path_delay $side -group_path_count 1 \
                     -endpoint_path_count 1] 0]
                 if {$path_end eq ""} continue
                 set delay [sta::time_sta_ui [$path_end data_arrival_time]]
-                set slew [sta::time_sta_ui [$vertex slew $edge max]]
+                set slew [sta::time_sta_ui [$vertex slew $edge $side]]
                 dict set measured $name $edge $step [list $delay $slew]
             }
         }
@@ -193,6 +244,6 @@ proc view_output_tables {model_file spef clock} {
         set text [string replace $text $start $end $block]
     }
     view_write_text $model_file $text
-    puts "views: [dict size $measured] outputs measured at each table load, $replaced tables replaced"
+    puts "views: [dict size $measured] outputs measured at each table load ($side arrival), $replaced tables replaced"
     return $replaced
 }

@@ -53,12 +53,7 @@ read_mode_sdc func
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
-set channel [open $slew_file]
-foreach line [split [string trim [read $channel]] \n] {
-    lassign $line port edge side value
-    set_input_transition -$edge -$side $value [get_ports $port]
-}
-close $channel
+view_input_slews $slew_file
 
 # The SDC's loads are timed wrongly until the parasitics are read again after it.
 read_spef $build_dir/final.spef
@@ -71,9 +66,11 @@ report_insertion $insertion_file default
 view_write_text $insertion_file [regsub -all -line {^default:} [view_file_text $insertion_file] "$role:"]
 
 # VIEWS
+# The fast view, which the chip times hold with, takes each output's earliest arrival, the others the latest.
+set output_side [expr {$role eq "fast" ? "min" : "max"}]
 write_timing_model -library_name ${level}_$tag -cell_name $level $dir/${level}_$tag.lib
-view_derate_checks $dir/${level}_$tag.lib $build_dir/final.spef clk_core
-view_output_tables $dir/${level}_$tag.lib $build_dir/final.spef clk_core
+view_derate_checks $dir/${level}_$tag.lib $build_dir/final.spef clk_core $slew_file
+view_output_tables $dir/${level}_$tag.lib $build_dir/final.spef clk_core $output_side
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $dir/$level.lef
 }
