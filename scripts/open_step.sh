@@ -7,6 +7,8 @@
 #   flat-timing   row flat_timing: func mode only, so both shift verdicts must read PASS
 #   clock-table   row port_register_spread: both corners' verdicts given, every MISS line a port-register spread
 #   budgets       row port_budgets: both corners' verdicts given, and each partition's SDC follows the table
+#   figures       row hold_buffers: the verdict given, every MISS line a level's hold-buffer share
+#   check-liberty row liberty_views: all nine verdicts given, every failure on the tables at 96 ps alone
 check=$1; log=$2; pending=${3:-signoff/pending}
 [ -r "$log" ] && [ -r "$pending" ] || { echo "open step: cannot read $log or $pending"; exit 1; }
 grep -q "no verdict" "$log" && exit 1
@@ -21,6 +23,16 @@ clock-table)
 budgets)
 	row=port_budgets
 	grep -q "^budget sdc: PASS" "$log" && grep -q "^port budgets SS:" "$log" && grep -q "^port budgets FF:" "$log" || exit 1;;
+figures)
+	row=hold_buffers
+	grep -q "^figures: " "$log" || exit 1
+	grep "^MISS" "$log" | grep -qv "^MISS hold buffers " && exit 1;;
+check-liberty)
+	row=liberty_views
+	[ "$(grep -Ec "^liberty check [a-z_]+_(SS|TT|FF): [A-Z]" "$log")" = 9 ] || exit 1
+	grep "^liberty check .*: FAIL" "$log" | \
+		grep -Eqv ": FAIL, (setup|hold)_at_96(, hold_at_96)? over 1% or 0.5 ps or without arcs, 0 arcs missing$" && exit 1
+	grep -q "CANNOT RUN" "$log" && exit 1;;
 *)
 	exit 1;;
 esac
