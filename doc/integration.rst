@@ -8,8 +8,8 @@ its west side. The behaviour at every pin is given in *Volery-CCE interface*. Th
 needs to place, clock, reset, time, test and power each instance.
 
 Every figure below names the make target that produced it. Unless a row says otherwise, the figures come from the
-slice's layout-9 and the sequencer's layout-4, both built at commit 1a7b1bc, and the top's layout-7, built at commit
-87d8420. Every level has SIGNOFF PASS on these layouts. The commit at which each check read those layouts, where
+slice's layout-9 and the sequencer's layout-4, both built at commit 1a7b1bc, and the top's layout-8, built at commit
+b50aea6 on the partitions' views of that commit. Every level has SIGNOFF PASS on these layouts. The commit at which each check read those layouts, where
 its record gives one, is listed under Sources of the figures at the end. A rebuild at a later commit will
 replace them, and the tables are arranged so that each figure can be replaced in place.
 
@@ -80,13 +80,13 @@ written with no driving cell on `clk`, so the chip adds its own clock driver onc
 =============================================== ========== ========== ========== ======== =====================
 figure                                          SS         TT         FF         limit    make target
 =============================================== ========== ========== ========== ======== =====================
-earliest sink, model's minimum path (rise)      445.4 ps   345.4 ps   290.3 ps            `make handoff`
-latest sink, model's maximum path (rise)        525.9 ps   423.5 ps   372.4 ps            `make handoff`
-latest core sink, flat routed timing            526.6 ps              369.9 ps   595 ps   `make clock-table`
-latest control sink, flat routed timing         496.2 ps              334.2 ps   714 ps   `make clock-table`
-core skew across both levels                    66.5 ps               71.9 ps    100 ps   `make clock-table`
-mean of the top's 2,915 core port registers     495.3 ps              336.7 ps            `make clock-table`
-mean of the top's 51 control port registers     469.8 ps              308.6 ps            `make clock-table`
+earliest sink, model's minimum path (rise)      447.6 ps   347.2 ps   291.8 ps            `make handoff`
+latest sink, model's maximum path (rise)        519.9 ps   422.6 ps   371.7 ps            `make handoff`
+latest core sink, flat routed timing            520.4 ps              369.1 ps   595 ps   `make clock-table`
+latest control sink, flat routed timing         487.7 ps              322.0 ps   714 ps   `make clock-table`
+core skew across both levels                    58.0 ps               69.5 ps    100 ps   `make clock-table`
+mean of the top's 2,915 core port registers     494.5 ps              335.9 ps            `make clock-table`
+mean of the top's 51 control port registers     487.1 ps              319.4 ps            `make clock-table`
 `clk` pin capacitance                           2.80 fF    3.00 fF    3.30 fF             `make handoff`
 =============================================== ========== ========== ========== ======== =====================
 
@@ -180,20 +180,20 @@ The partitions inside have budgets of their own (533 ps of the cycle outside eac
 the repository's budget table, to which `make check-budget-sdc` holds each partition's constraints, and they
 concern the chip only as part of the block's own timing.
 
-Pins that miss their budget in the flat timing on the top's layout-7 (`make flat-timing`): none at the block's
-pins. Two paths between the top and the sequencer miss inside the block, by 0.1 ps of setup at SS (`core_n_reg`
-to `u_seq/rst_q_reg/D`) and by under 0.05 ps of hold at FF (`u_seq/rd_line_reg[27]` to
-`u_noc_read/entry[7].line_reg[27]/D`). The top's sign-off passes on both. The partitions' timing models now carry
-their own derates in their setup and hold values and measure their clock-to-output tables, and the flat misses
-of the top's layout-6 on link inputs (hold -5.7 ps) and on `cpl_data[51]` (setup -3.5 ps) are closed.
+Pins that miss their budget in the flat timing on the top's layout-8 (`make flat-timing`): none. Flat timing
+passes in both modes at SS and FF (func: setup 0.0 ps at SS, a lockup latch that borrows 12.9 ps, then +0.4 ps
+into the sequencer's `clock_gate_10`; hold +4.2 ps at SS and +3.4 ps at FF). The two misses of layout-7, the core
+reset into the sequencer (setup -0.1 ps) and the sequencer's read data into the top (hold under 0.05 ps), are
+closed by the partitions' timing models described below, which table setup and hold by input transition and
+give the earliest clock-to-output at FF.
 
 Clock and hold risks
 --------------------
 
-The plan names four risks of the clock plan. Each has a make target whose two reports, at SS and FF on the
-layouts above, are kept in the repository; the figures below come from those runs (`make crossings`,
-`make sram-read`, `make clock-gates`, `make hold-classes`, run at 8ae4486 and 0bfb021, which change no build
-input).
+The plan names four risks of the clock plan. Each has a make target whose two reports, at SS and FF, are kept in
+the repository. `make hold-classes` was run on the layouts above (at b50aea6); `make crossings`, `make sram-read`
+and `make clock-gates` were run on the top's layout-7 (at 8ae4486 and 0bfb021) and not again on layout-8, so
+their figures below are layout-7's, and the flat misses that they name are closed on layout-8.
 
 - Paths across partition boundaries (`make crossings`). Of the 6,457 setup endpoints at SS that start outside
   their own partition, one misses: the core reset from the top into the sequencer, -0.1 ps, the flat miss
@@ -211,10 +211,12 @@ input).
   (slices) or 17.9 ps (sequencer) at SS. The other branches match them with delay cells on the trunk ahead of
   each partition's clock port (between 1 and 11 of them). The core leaves behind a gate have a mean of
   492.4 ps at SS and those behind none 483.9 ps, 8.4 ps apart.
-- Hold buffers by path class (`make hold-classes`): slice 4.55%, sequencer 4.74% and top 8.71% of standard-cell
-  area, 5.33% over the block (10,697 buffers). At the top, scan shifts from register to register take
-  4.51% and NoC inputs 2.81%, almost all of them into the outbound data registers; in the partitions the
-  internal scan shifts take most (2.23% of the slices' cells, 4.19% of the sequencer's).
+- Hold buffers by path class (`make hold-classes`, layout-8): slice 4.55%, sequencer 4.74% and top 10.35% of
+  standard-cell area, over the requirement of under 10% at the top, and 5.63% over the block (11,331 buffers).
+  At the top, scan shifts from register to register take 4.77%, NoC inputs 3.28%, almost all of them into the
+  outbound data registers, and the partitions' outputs into the top's registers 1.49% (0.58% on layout-7, whose
+  partition models gave the late clock-to-output for hold); in the partitions the internal scan shifts take
+  most (2.23% of the slices' cells, 4.19% of the sequencer's).
 
 The arrival table at every partition clock port and SRAM clock pin (`make clock-table`) is also written as
 runs/volery_cce/clock_arrivals.csv, with the minimum, mean and maximum at SS and FF and the block's clock-port
@@ -229,7 +231,7 @@ has no constraints of its own in either mode.
 
 The block has 24 chains at its pins. The scan flops have only an inverted output, so a chain delivers its pattern
 inverted once for each flop. The lengths below were traced by `make check-scan` on the slice's layout-9, the
-sequencer's layout-4 and the top's layout-7, whose shift simulation passes on every chain. The chains are stitched
+sequencer's layout-4 and the top's layout-8, whose shift simulation passes on every chain. The chains are stitched
 at placement, so they hold for every later layout built on the same placement.
 
 ============= =============================== ============================= ==================================
@@ -241,7 +243,7 @@ chains        through                         flops a chain                 inve
 ============= =============================== ============================= ==================================
 
 Where one of the top's chains passes between the core and control domains, a `DLLx1` lockup latch joins them.
-The flat timing on the top's layout-7 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
+The flat timing on the top's layout-8 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
 which are named for chain 23. In shift, `make flat-timing` on these layouts passes at SS and FF, and the top's
 sign-off passes setup and hold in shift at every corner.
 
@@ -265,7 +267,7 @@ straps. The drop in the chip's own grid up to those points is outside this share
 ================================= ============ ================ ============================================
 level                             share        at 0.70 V (TT)   measured
 ================================= ============ ================ ============================================
-top grid, to each partition       1.5%         10.5 mV          1.18% on the top's layout-7 (87d8420)
+top grid, to each partition       1.5%         10.5 mV          1.19% on the top's layout-8 (b50aea6)
 each slice, from its pins         1.5%         10.5 mV          1.03% on the slice's layout-9 (1a7b1bc)
 the sequencer, from its pins      1.5%         10.5 mV          0.59% on the sequencer's layout-4 (1a7b1bc)
 a partition cell, in all          3%           21 mV
@@ -333,33 +335,45 @@ passes through an SRAM is therefore an estimate: its read and write timing insid
 IR drop that it draws and the power totals above. The power figures rest on testbench activity at the typical
 corner.
 
-Every level has SIGNOFF PASS on these layouts: the slice and the sequencer on 28 checks each, and the top on 30
-with both partitions in place. The sign-off misses of the earlier layouts (the top's setup into a clock gate
-enable, its clock pin slew and one signal slew, and the slice's die area, capacitance and slew on one net) are
-closed. What stays open is listed in sign-off's pending list, with its figure, and in the checks below that are
-not on that list.
+Every level has SIGNOFF PASS on these layouts: the slice and the sequencer on 28 checks each (layout-9 and layout-4), and the top on 30 with both partitions in place (layout-8, setup 0.0 ps at SS on a lockup latch that borrows, hold +3.4 ps at FF, IR 1.19%). What stays open is listed in sign-off's pending list, with its figure, and in the checks below that
+are not on that list.
 
 ======================================= =========================================================== ===============
-item                                    figure on layouts 9, 4 and 7                                make target
+item                                    figure on layouts 9, 4 and 8                                make target
 ======================================= =========================================================== ===============
-flat timing, functional mode            setup -0.1 ps at SS, `core_n_reg` to `u_seq/rst_q_reg/D`;   `make
-                                        hold under -0.05 ps at FF, from `u_seq/rd_line_reg[27]`     flat-timing`
-flat timing, shift                      passes at SS and FF                                         `make
-                                                                                                    flat-timing`
-port registers about their mean         top 35.1 ps at SS and 38.7 ps at FF, each slice 25.2 ps,    `make
+hold buffers at the top                 10.35% of its standard-cell area, against under 10%         `make figures`
+                                        (8.71% on layout-7)
+port registers about their mean         top 32.1 ps at SS and 36.3 ps at FF, each slice 25.2 ps,    `make
                                         against 20 ps                                               clock-table`
-partition port budgets                  19 flags at SS and 9 at FF, no budget changed. Read port by  `make budgets`
-                                        port, every flagged group meets timing over the whole path,
-                                        the partition's side making up what the top's side takes,
-                                        but for the two flat misses above (`u_seq/rst_n`, setup;
-                                        `u_seq/rd_line[27]`, hold at FF)
+partition port budgets                  17 flags at SS and 9 at FF, no budget changed; flat timing  `make budgets`
+                                        passes over every path. The flags were read port by port
+                                        on layout-7 only (runs/budgets_layout7_reading.txt)
+timing models against their netlists    within 0.5 ps at the written transitions; at 96 ps up       `make
+                                        to 0.97 ps from interpolation between table points          check-liberty`
 ======================================= =========================================================== ===============
 
-The timing models of every level agree with their netlists within 1% or 0.5 ps at SS, TT and FF
-(`make check-liberty` on the hand-off views of these layouts): setup and hold carry each level's own derates,
-and the clock-to-output tables are measured at every load. A model has one clock-to-output table, the late
-one, which serves early paths too; on the slice's FF view it lies up to 13.4 ps after the netlist's earliest
-arrival, which the check reports but does not judge.
+Timing models
+~~~~~~~~~~~~~
+
+Each level's timing models (`make handoff`) are written one corner a session, without a driving cell on any
+pin, and carry the following.
+
+- Setup and hold at each input are tables by the input's transition, at 8, 16, 32, 64, 128 and 256 ps, each
+  value with the level's own derates. A single value holds only at the transition it was taken at, and the
+  block's inputs see transitions from under 10 ps to over 200 ps: on the top's layout-7 the sequencer's
+  `rst_n`, whose view was taken at 30 ps, was driven at 160 ps, and its setup value at SS grows from 39 ps at
+  10 ps of transition to 98 ps at 160 ps, since the input passes two hold cells. The top's timing read 52 ps of
+  slack on that path where flat timing read -0.1 ps.
+- Clock-to-output tables are measured at every load. A Liberty arc has one table, which serves early and late
+  paths alike, while a corner's earliest and latest arrivals differ by the cells' capacitance ranges (the
+  sequencer's `rd_line[27]` at FF: 174.0 ps early, 183.1 ps late). The FF model, with which the chip times
+  hold, holds the earliest arrival; the SS and TT models, with which it times setup, hold the latest. Setup
+  read through the FF model is therefore optimistic by up to about 13.5 ps, and hold read through the SS model
+  by up to about 25 ps (the check's unjudged rows below); the chip should time setup at SS and hold at FF.
+
+The check of each model against its netlist (`make check-liberty`, 1% or 0.5 ps) judges setup and hold at the
+transitions the models were written at and again at 96 ps, between two table points, and the corner's
+clock-to-output arrival. On these layouts (runs/liberty_layout8.txt) every model agrees within the bar at the written transitions and on its clock-to-output, and the tables miss it at 96 ps by up to 0.97 ps, from linear interpolation between 64 and 128 ps (16 of the top's 2,720 setup arcs at FF, most of the partitions' arcs at TT and FF). The models before missed there by up to 30.5 ps.
 
 Sources of the figures
 ----------------------
@@ -367,24 +381,23 @@ Sources of the figures
 ====================================== ======================================================= =================
 make target                            layouts read                                            commit of the run
 ====================================== ======================================================= =================
-sign-off and its ir check, every level slice layout-9 and sequencer layout-4, built at         not recorded;
-                                       1a7b1bc, top layout-7, built at 87d8420                 top 716d22d
-`make handoff`                         as above, gathered as they stood                        87d8420
-`make clock-table`                     as above                                                716d22d
-`make flat-timing`                     as above                                                87d8420
-`make figures`                         as above                                                87d8420
-`make idle-power`, `make sram-power`   as above                                                87d8420 or
-                                                                                               716d22d; SRAM
-                                                                                               power 69f55c5
-`make budgets`                         as above                                                716d22d
-`make check-liberty`                   the hand-off views of the same layouts                  716d22d
-`make check-scan`                      slice layout-9, sequencer layout-4, top layout-7        top e3d4c49
+sign-off and its ir check, partitions  slice layout-9 and sequencer layout-4, built at         not recorded
+                                       1a7b1bc
+sign-off and its ir check, top         top layout-8, built at b50aea6, with the partitions     b50aea6
+                                       above in place
+`make handoff`                         as above, the partitions' views written at b50aea6      b50aea6
+`make clock-table`, `make flat-timing` as above                                                b50aea6
+`make figures`, `make hold-classes`    as above                                                b50aea6
+`make idle-power`, `make sram-power`   as above                                                b50aea6
+`make budgets`, `make scan-paths`      as above                                                b50aea6
+`make check-scan`                      as above                                                b50aea6
+`make check-liberty`                   the hand-off views of the same layouts, one session a   b50aea6
+                                       level and corner
+`make crossings`, `make sram-read`,    slice layout-9, sequencer layout-4, top layout-7        8ae4486, 0bfb021
+`make clock-gates`
 ====================================== ======================================================= =================
 
-`make signoff` at 4bee718 (release 1.0) rebuilt these layouts from an empty build folder, identical in their
-netlists, DEFs, databases and views. Every level passed sign-off again, and the own checks gave the figures
-above for flat timing, the port-register spread, idle power and SRAM power
-(runs/release/make_signoff_4bee718.txt).
-
-Where the commit is not recorded, the run's record names its layouts but not the commit of the checkout. Later
-commits change no input of the layouts' builds.
+"b50aea6" means that commit's flow, with documents, run records, the committed hand-off views and the pending
+list changed in the working tree; none of those is an input of a build. Release 1.0 (4bee718) rebuilt the
+layouts before these, with the top's layout-7, from an empty build folder (runs/release/make_signoff_4bee718.txt);
+layout-8 has not been through such a rebuild.

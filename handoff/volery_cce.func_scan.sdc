@@ -1,6 +1,6 @@
 # FUNCTIONAL-MODE SCAN INPUTS
-# Read after the functional constraints by sign-off and by the flat timing. The flow's stages read only the
-# functional constraints, so they repair these paths as true ones, which is the stricter of the two.
+# Read after the functional constraints by sign-off, by the flat timing and by every stage of the flow, so that
+# no repair lands on these paths.
 
 # In the functional mode scan_en is held at 0 by case analysis, so every scan flip-flop captures its D pin and
 # the value at a scan input reaches no register: a setup path from a scan input, which ends at a scan data pin

@@ -109,3 +109,7 @@ layout-7,volery_cce,final,d50c690,1.0,0.0,-0.6,,,404149,14448,ECO mend in up to 
 layout-7,volery_cce,final,525169b,-0.1,-0.1,3.0,,,404117,14448,ECO mend to the 5 ps margin: u_slice3/clk to axil_rdata_reg[3]/D -0.1 ps at SS; the ECO's setup margin of 5 ps (10b4894) gave the same database
 layout-7,volery_cce,final,87d8420,10.2,0.0,3.0,,,404117,14448,nine cells on the one path under 5 ps swapped to SLVT in the final stage
 layout-7,volery_cce,signoff,87d8420,9.8,,2.5,,,,3387.8,SIGNOFF PASS (30 checks) at 716d22d with the slice's layout-9 and the sequencer's layout-4; die 58113 um2; IR 1.18%; hold buffers 8.71% (make figures)
+layout-8,volery_cce,repair,b50aea6,-44.7,-163.0,-36.4,,,25082,3354,partition views with setup and hold tabled by input transition and the earliest clock-to-output at FF; 1342 hold buffers
+layout-8,volery_cce,global_route,b50aea6,-61.8,-246.1,-50.5,,,25080,3353,the route stage's hold repair placed 2000 buffers on global routes
+layout-8,volery_cce,final,b50aea6,0.0,0.0,3.4,,,402662,14448,setup 0.0 ps on a lockup latch that borrows; ECO mend 73 hold buffers at single endpoints; hold buffers 10.35% (make figures)
+layout-8,volery_cce,signoff,b50aea6,0.0,,3.4,,,,3449.6,SIGNOFF PASS (30 checks) with the slice's layout-9 and the sequencer's layout-4; IR 1.19%; flat timing passes in both modes at SS and FF
