@@ -64,6 +64,10 @@ flat func, hold at SS and FF                           FF -0.0 ps, ``u_seq/``   
 flat shift, SS and FF                                  passes                       passes
 top's flow final at SS and FF (final.summary.txt)      setup +10.2 ps, hold +3.0 ps setup 0.0 ps (a lockup latch
                                                                                     borrowing), hold +3.4 ps
+top's sign-off (signoff run --record)                  PASS, 30 checks; setup +9.8  PASS, 30 checks; setup 0.0
+                                                       ps at SS, hold +2.5 ps at FF ps at SS (a lockup latch),
+                                                                                    hold +3.4 ps at FF
+static IR drop at the top (sign-off ir)                1.18%                        1.19%
 top's hold buffers, share of its standard-cell area    8.71%                        10.35%
 hold buffers over every level (make figures)           5.33%                        5.63%
 top's hold buffers by class (make hold-classes)        scan shifts 4.51%, NoC       scan shifts 4.77%, NoC

@@ -24,7 +24,7 @@ Release 1.0 (4bee718) holds layout-7 and its models; main has not been released 
 |---|---|---|
 | `cce_slice` | `layout-9`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_slice/signoff_layout9.txt); `--release` 29 checks (runs/cce_slice/release_layout9.txt) |
 | `cce_seq` | `layout-4`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_seq/signoff_layout4.txt); `--release` 29 checks (runs/cce_seq/release_layout4.txt) |
-| `volery_cce` | `layout-8`, b50aea6 | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout8.txt); `--release` not run on this layout |
+| `volery_cce` | `layout-8`, b50aea6 | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout8.txt); `--release` 31 checks (runs/volery_cce/release_layout8.txt) |
 
 ## Targets and results
 
@@ -112,8 +112,8 @@ doc/release.rst records the tools, thread counts, run times and the checks not r
 
 Since release 1.0, b50aea6 changed the partitions' views stage and with it every stage of the top from its
 clock tree on, so the release records above are layout-7's. Layout-8 was built and signed off stage by stage in
-one build folder; it has not been rebuilt by `make signoff` from an empty build folder or signed off with
-`--release`.
+one build folder, and passes `signoff run --release` at cb34eba (31 checks, runs/volery_cce/release_layout8.txt);
+it has not been rebuilt by `make signoff` from an empty build folder.
 
 ## Tools
 
