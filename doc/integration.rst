@@ -25,7 +25,7 @@ signal pins                   3,209                     abstract, `make handoff`
 supply pins                   `VDD`, `VSS`, on M9       abstract, `make handoff`
 ============================= ========================= ===================================================
 
-The outline of the top's layout-7 is the frozen one. The flow holds the slice at its frozen outline, and the slice's
+The outline of the top's layout-8 is the frozen one. The flow holds the slice at its frozen outline, and the slice's
 layout-9 is 50.60 x 132.84 um.
 
 Pins stand on the outline and reach 0.192 um into it. Positions are measured along the edge from the south-west

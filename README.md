@@ -88,7 +88,8 @@ Open:
   path, the flags were read port by port on layout-7 only (runs/budgets_layout7_reading.txt), and no budget was
   changed (signoff/pending);
 - the timing models' setup and hold tables: they agree with the netlists within 0.5 ps at the written transitions, and miss that bar at 96 ps by up to 0.97 ps from linear interpolation between table points (runs/liberty_layout8.txt); the models before missed there by 30.5 ps (signoff/pending, `make check-liberty`);
-- `make signoff` was not run end to end on layout-8; its steps were run one by one (runs/closure_layout8.rst).
+- `make signoff` was not run end to end on layout-8: its sign-off and checks were run one at a time, and make
+  check-liberty as its nine sessions by hand (runs/liberty_layout8.txt).
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
 (constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off, the flow's stages and the flat
