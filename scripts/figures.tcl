@@ -40,7 +40,8 @@ proc area_um2 {master dbu} {
 # CELL COUNTS
 # Standard cells are every instance that is neither a macro, a partition nor a filler, taps included, as
 # the repair stage counts them. The Vt share counts logic cells only, so taps are left out of it as well.
-# Hold buffers are the cells that repair_timing -hold inserts, which the resizer names hold1, hold2 and on.
+# Hold buffers are the cells that repair_timing -hold inserts, which the resizer names hold1, hold2 and on, and
+# those that the ECO stages put at single hold endpoints, named eco_hold_0, eco_hold_1 and on.
 proc level_counts {block} {
     set dbu [[$block getTech] getDbUnitsPerMicron]
     set counts [dict create cell_area 0.0 hold_area 0.0 hold_cells 0 logic_cells 0 slvt_cells 0 hold_masters {}]
@@ -49,7 +50,7 @@ proc level_counts {block} {
         if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
         set area [area_um2 $master $dbu]
         dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
-        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]]} {
             dict set counts hold_area [expr {[dict get $counts hold_area] + $area}]
             dict incr counts hold_cells
             set name [$master getName]

@@ -279,8 +279,8 @@ proc lef_cells {} {
     return $found
 }
 
-# Hold buffers are the cells that repair_timing -hold inserts, named hold1, hold2 and on, as make figures
-# counts them.
+# Hold buffers are the cells that repair_timing -hold inserts, named hold1, hold2 and on, and those that the
+# ECO stages put at single hold endpoints, named eco_hold_0 and on, as make figures counts them.
 proc is_hold_buffer {name} {
-    return [regexp {^hold[0-9]+$} [lindex [split $name /] end]]
+    return [regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [lindex [split $name /] end]]
 }

@@ -221,7 +221,7 @@ if {[catch {
 
     # TABLES
     say "hold buffers by path class, func mode, corner $corner, flat across both levels"
-    say "hold buffers: cells named hold<n> that repair_timing -hold inserted, [llength $buffers] in all"
+    say "hold buffers: cells named hold<n> that repair_timing -hold inserted and eco_hold_<n> that the ECO put at single endpoints, [llength $buffers] in all"
     say "each buffer takes the class of the worst hold path through it; times in ps, clock arrivals from the clk pin"
     say "scan shifts end at a scan flip-flop's SI pin, whose hold check the functional mode keeps;"
     say "SI alone counts the buffers whose fanout reaches SI pins and nothing else (a slice's figures are one copy's)"

@@ -3,6 +3,86 @@ source flow/stages/report.tcl
 source flow/stages/arrival.tcl
 source flow/stages/top_level.tcl
 
+# HOLD BUFFER TRIM
+# The route stage repairs hold on global routes, where the top's eighth layout placed 2,000 hold buffers.
+# Hold repair takes whole HB4xp67 cells (about 36 ps each at FF), so a repaired path often ends with more hold
+# slack than its margin. On extracted wires, each hold buffer is taken down to the smallest HB cell that keeps
+# every path through it at the floor or more in every scene. A smaller cell also loads its driver less, which
+# speeds the driver's other loads, so no load of the driving net may fall below the floor, or below its slack
+# before the change where that was under the floor already. Slack is read from the timer after each change, so
+# buffers in a chain are judged one after the other.
+proc trim_min_slacks {pins} {
+    return [lmap pin $pins {
+        set slack [get_property $pin slack_min]
+        expr {[string is double -strict $slack] ? $slack : 1e9}
+    }]
+}
+
+proc trim_hold_buffers {floor} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set counts [dict create seen 0 resized 0 area_before 0.0 area_after 0.0]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]]} { lappend names [$inst getName] }
+    }
+    foreach name $names {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^HB([1-4])xp67_ASAP7_75t_(SL|L|R)$} $master -> size flavour]} continue
+        dict incr counts seen
+        set before [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+        dict set counts area_before [expr {[dict get $counts area_before] + $before}]
+        set out [get_pins $name/Y]
+        set slack [get_property $out slack_min]
+        if {[string is double -strict $slack] && $slack >= $floor + 5 && $size > 1} {
+            set pins [concat [list $out] [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] \
+                -filter "direction == input"]]
+            set bounds [lmap old [trim_min_slacks $pins] { expr {min($old, $floor)} }]
+            set sta_inst [sta::find_instance $name]
+            foreach smaller [lrange {1 2 3 4} 0 [expr {$size - 2}]] {
+                replace_cell $sta_inst [lindex [get_lib_cells */HB${smaller}xp67_ASAP7_75t_$flavour] 0]
+                set ok 1
+                foreach new [trim_min_slacks $pins] bound $bounds {
+                    if {$new < $bound} { set ok 0; break }
+                }
+                if {$ok} {
+                    dict incr counts resized
+                    break
+                }
+                replace_cell $sta_inst [lindex [get_lib_cells */$master] 0]
+            }
+        }
+        set after [$inst getMaster]
+        dict set counts area_after [expr {[dict get $counts area_after] + \
+            double([$after getWidth]) * [$after getHeight] / $dbu / $dbu}]
+    }
+    puts [format "hold trim: %d hold buffers, %d taken to a smaller cell, %.1f um2 to %.1f um2, floor %.1f ps" \
+        [dict get $counts seen] [dict get $counts resized] [dict get $counts area_before] \
+        [dict get $counts area_after] $floor]
+    return $counts
+}
+
+# The worst hold slack of each scene must not fall below the floor, or below its value before the trim where it
+# was under the floor already.
+proc trim_worst_holds {} {
+    return [lmap scene {fast typical slow} {
+        get_property [lindex [find_timing_paths -path_delay min -scenes $scene] 0] slack
+    }]
+}
+
+proc trim_stage_hold {floor label} {
+    set worst_before [trim_worst_holds]
+    trim_hold_buffers $floor
+    set worst_after [trim_worst_holds]
+    foreach scene {fast typical slow} old $worst_before new $worst_after {
+        puts [format "hold trim %s: worst hold at %s %.2f ps before, %.2f ps after" $label $scene $old $new]
+        if {$new < min($old, $floor) - 0.005} {
+            error "hold trim $label lowered the worst hold at $scene from $old to $new ps"
+        }
+    }
+}
+
 # Sign-off also judges hold at TT, so the typical corner is loaded beside the slow and the fast one.
 load_stage routed {slow typical fast}
 source flow/$level/clock.tcl
@@ -22,6 +102,14 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+
+# TRIM ON EXTRACTED WIRES
+# The hold buffers that the repair and route stages placed are taken down to the smallest cell that keeps 8 ps of
+# hold, 3 ps above the ECO's hold margin for the detailed route that follows (the seventh layout's ECO route
+# took up to 1.7 ps). On the slice's ninth layout, before its ECO, this took 763 of 1,071 hold buffers to a
+# smaller cell, from 109.3 to 78.2 um2, with every corner's worst hold slack unchanged.
+set trim_floor [expr {$::env(HOLD_MARGIN) + 3.0}]
+trim_stage_hold $trim_floor routed
 
 # SLEW
 # The nets were sized on estimated wires before routing. The scan enable's case analysis is lifted here too,
@@ -83,6 +171,10 @@ for {set round 0} {$round < $mend_rounds} {incr round} {
 puts "eco: [llength $kept] hold endpoints were left for lack of setup slack: [join $kept]"
 set_platform_dont_use
 puts "eco: $mended hold buffers at single endpoints"
+
+# The buffers that this stage's repair and mend added are trimmed too, to the same floor. Their new nets carry
+# no parasitics yet, which reads their hold early, on the safe side.
+trim_stage_hold $trim_floor repaired
 
 # LEGALIZATION
 # Cells that the repair left alone are locked while the new and resized cells are legalized. The strips and

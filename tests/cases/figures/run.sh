@@ -23,6 +23,7 @@ run_case() {
 
 # DAMAGED DATABASES
 run_case hold_buffers_added "^MISS hold buffers cce_slice" FIGURES_EDIT=$cases/hold_buffers_added.tcl
+run_case eco_hold_buffers_added "^MISS hold buffers cce_slice" FIGURES_EDIT=$cases/eco_hold_buffers_added.tcl
 run_case slvt_swap "^MISS SLVT cce_slice" FIGURES_EDIT=$cases/slvt_swap.tcl
 run_case sequencer_moved "^MISS channel u_slice1 to u_seq" FIGURES_EDIT=$cases/sequencer_moved.tcl
 
