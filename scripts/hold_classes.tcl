@@ -2,7 +2,8 @@ source scripts/flat_design.tcl
 
 set role $::env(FLAT_CORNER)
 set corner [dict get $corner_tags $role]
-set hold_pattern [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : "hold*"}]
+# The cells whose names match are then kept if is_hold_buffer takes them: hold<n> and eco_hold_<n>.
+set hold_pattern [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : "*hold*"}]
 
 set lines {}
 proc say {text} {
