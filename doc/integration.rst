@@ -80,13 +80,13 @@ written with no driving cell on `clk`, so the chip adds its own clock driver onc
 =============================================== ========== ========== ========== ======== =====================
 figure                                          SS         TT         FF         limit    make target
 =============================================== ========== ========== ========== ======== =====================
-earliest sink, model's minimum path (rise)      447.6 ps   347.2 ps   291.8 ps            `make handoff`
-latest sink, model's maximum path (rise)        519.9 ps   422.6 ps   371.7 ps            `make handoff`
-latest core sink, flat routed timing            520.4 ps              369.1 ps   595 ps   `make clock-table`
-latest control sink, flat routed timing         487.7 ps              322.0 ps   714 ps   `make clock-table`
-core skew across both levels                    58.0 ps               69.5 ps    100 ps   `make clock-table`
-mean of the top's 2,915 core port registers     494.5 ps              335.9 ps            `make clock-table`
-mean of the top's 51 control port registers     487.1 ps              319.4 ps            `make clock-table`
+earliest sink, model's minimum path (rise)      447.5 ps   347.0 ps   291.7 ps            `make handoff`
+latest sink, model's maximum path (rise)        519.2 ps   421.7 ps   370.8 ps            `make handoff`
+latest core sink, flat routed timing            520.4 ps              368.2 ps   595 ps   `make clock-table`
+latest control sink, flat routed timing         487.6 ps              321.8 ps   714 ps   `make clock-table`
+core skew across both levels                    58.2 ps               68.8 ps    100 ps   `make clock-table`
+mean of the top's 2,915 core port registers     494.0 ps              335.7 ps            `make clock-table`
+mean of the top's 51 control port registers     486.9 ps              319.1 ps            `make clock-table`
 `clk` pin capacitance                           2.80 fF    3.00 fF    3.30 fF             `make handoff`
 =============================================== ========== ========== ========== ======== =====================
 
@@ -191,18 +191,15 @@ Clock and hold risks
 --------------------
 
 The plan names four risks of the clock plan. Each has a make target whose two reports, at SS and FF, are kept in
-the repository. `make hold-classes` was run on the layouts above (at b50aea6); `make crossings`, `make sram-read`
-and `make clock-gates` were run on the top's layout-7 (at 8ae4486 and 0bfb021) and not again on layout-8, so
-their figures below are layout-7's, and the flat misses that they name are closed on layout-8.
+the repository. All four were run at 0ccef2e on the slice's layout-9, the sequencer's layout-4 and the top's
+layout-9 (`make hold-classes` again at fd438c7, once it counted the ECO's endpoint buffers).
 
 - Paths across partition boundaries (`make crossings`). Of the 6,457 setup endpoints at SS that start outside
-  their own partition, one misses: the core reset from the top into the sequencer, -0.1 ps, the flat miss
-  above. The next worst are the link inputs of slice 3, from 6.4 ps, whose capture registers take the clock 80
-  to 84 ps before the launch edge from which the input's constraint counts. Hold at FF misses on one of 6,477 endpoints, by under 0.05 ps:
-  the sequencer's read data to the top's NoC read entries, where the top's capture registers take the clock
-  about 47 ps after the sequencer's launch registers; the next nine are within 1.7 ps. The worst hold path of
-  each crossing endpoint carries 2,575 hold buffers at FF (262.8 um2), almost all on inputs into the slices
-  and the sequencer.
+  their own partition, none misses. The worst are the link inputs of slice 3, from 11.1 ps, whose capture
+  registers take the clock 82 ps before the launch edge from which the input's constraint counts. Hold at FF
+  passes on all 6,477 endpoints; the worst, 5.7 ps, is the top's outbound data into slice 3's store
+  registers, whose clock arrives 65 ps after the top's launch registers. The worst hold path of each crossing
+  endpoint carries 3,030 hold buffers at FF (280.8 um2): 707 in the top and 2,323 inside the slices and the sequencer.
 - Slice SRAM read paths (`make sram-read`). The 16 slice SRAM clock pins arrive 12.4 to 17.3 ps before their
   slice's flop mean at SS and 5.1 to 13.2 ps before it at FF, and the read path's least setup slack is
   545.3 ps at SS, so the 218 ps access and the staging mux have ample room.
@@ -210,13 +207,14 @@ their figures below are layout-7's, and the flat misses that they name are close
   13.6 ps at SS (8.0 ps at FF); each partition's entry gate sits behind its clock port buffer and adds 16.5 ps
   (slices) or 17.9 ps (sequencer) at SS. The other branches match them with delay cells on the trunk ahead of
   each partition's clock port (between 1 and 11 of them). The core leaves behind a gate have a mean of
-  492.4 ps at SS and those behind none 483.9 ps, 8.4 ps apart.
-- Hold buffers by path class (`make hold-classes`, layout-8): slice 4.55%, sequencer 4.74% and top 10.35% of
-  standard-cell area, over the requirement of under 10% at the top, and 5.63% over the block (11,331 buffers).
-  At the top, scan shifts from register to register take 4.77%, NoC inputs 3.28%, almost all of them into the
-  outbound data registers, and the partitions' outputs into the top's registers 1.49% (0.58% on layout-7, whose
-  partition models gave the late clock-to-output for hold); in the partitions the internal scan shifts take
-  most (2.23% of the slices' cells, 4.19% of the sequencer's).
+  489.7 ps at SS and those behind none 479.7 ps, 10.0 ps apart.
+- Hold buffers by path class (`make hold-classes`): slice 4.55%, sequencer 4.74% and top 7.33% of
+  standard-cell area, and 5.09% over the block (11,404 buffers), all under the requirement of 10%. At the top,
+  scan shifts from register to register take 3.07%, NoC inputs 2.63%, almost all of them into the outbound
+  data registers, and the partitions' outputs into the top's registers 0.92%. The top's ECO takes each hold
+  buffer down to the smallest delay cell that keeps 8 ps of hold on the extracted wires, which brought the top
+  from 10.35% on layout-8 to 7.33%. In the partitions the internal scan shifts take most (2.23% of the slices'
+  cells, 4.19% of the sequencer's).
 
 The arrival table at every partition clock port and SRAM clock pin (`make clock-table`) is also written as
 runs/volery_cce/clock_arrivals.csv, with the minimum, mean and maximum at SS and FF and the block's clock-port

@@ -113,3 +113,7 @@ layout-8,volery_cce,repair,b50aea6,-44.7,-163.0,-36.4,,,25082,3354,partition vie
 layout-8,volery_cce,global_route,b50aea6,-61.8,-246.1,-50.5,,,25080,3353,the route stage's hold repair placed 2000 buffers on global routes
 layout-8,volery_cce,final,b50aea6,0.0,0.0,3.4,,,402662,14448,setup 0.0 ps on a lockup latch that borrows; ECO mend 73 hold buffers at single endpoints; hold buffers 10.35% (make figures)
 layout-8,volery_cce,signoff,b50aea6,0.0,,3.4,,,,3449.6,SIGNOFF PASS (30 checks) with the slice's layout-9 and the sequencer's layout-4; IR 1.19%; flat timing passes in both modes at SS and FF
+layout-9,volery_cce,routed,0ccef2e,-27.1,-37.2,-27.5,,,27171,3580,stages up to routing read the same inputs as layout-8 and gave the same figures; partitions rebuilt from an empty build folder with hand-off views byte for byte the committed ones
+layout-9,volery_cce,eco,0ccef2e,,,5.0,,,,3495.7,ECO hold trim to 8 ps on extracted wires: 2838 of 3335 hold buffers to a smaller HB cell (340.4 to 232.0 um2) and 331 more after the ECO's repair (269.9 to 255.7 um2); each corner's worst hold unchanged by both trims
+layout-9,volery_cce,final,0ccef2e,0.0,0.0,3.2,,,407379,14448,setup 0.0 ps on the lockup latch that borrows; hold +4.6 ps at SS; hold buffers 7.33% of the top's standard-cell area with the 73 endpoint buffers counted (make figures)
+layout-9,volery_cce,signoff,a3f953c,0.0,,3.2,,,,3327.1,SIGNOFF PASS (30 checks) with the slice's layout-9 and the sequencer's layout-4 rebuilt at 0ccef2e (each SIGNOFF PASS again, 28 checks); IR 1.19%; flat timing passes in both modes at SS and FF

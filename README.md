@@ -7,24 +7,25 @@ the local NoC. It is built in ASAP7 for a 1.125 GHz core clock (889 ps at SS, 0.
 partitions (`cce_slice`, `u_slice0` to `u_slice3`) and a sequencer partition (`cce_seq`, `u_seq`) under the top
 level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
 
-![Routed top level (layout-8): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final_wide.png)
+![Routed top level (layout-9): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final_wide.png)
 
-The slice's `layout-9` and the sequencer's `layout-4` were built at 1a7b1bc from an empty build folder, and
-their views stage ran again at b50aea6, which changed only the timing models: setup and hold are now tables by
-input transition, and the FF models give each output's earliest clock-to-output. The top's `layout-8` was built
-at b50aea6 on those models (runs/closure_layout8.rst gives the causes and the figures before and after).
-**Every level has SIGNOFF PASS** on these layouts, the top with the partitions in place and its hand-off views committed (runs/*/signoff_layout*.txt, runs/signoff.csv). Flat timing across both levels now passes in both modes at SS and FF.
-Open, each in signoff/pending with its best figure: the top's hold buffers at 10.35% of its standard-cell area
-against under 10% (8.71% on layout-7, whose models hid hold on the partitions' outputs), the top's port-register
-spread (32.1 ps at SS, 36.3 ps at FF, against 20 ps) and the slices' (25.2 ps), the port-budget flags of make
-budgets, and the timing models' interpolation between table points (up to 0.97 ps against the project's 0.5 ps bar at 96 ps, where the models before missed by 30.5 ps).
+Every level was rebuilt from an empty build folder at 0ccef2e: the slice's `layout-9` and the sequencer's
+`layout-4`, whose flow is unchanged since b50aea6 and whose hand-off views came out byte for byte the committed
+ones, and the top's `layout-9`, whose ECO stage now trims each hold buffer to the smallest delay cell that keeps
+8 ps of hold on the extracted wires (runs/closure_layout9.rst gives the cause and the figures before and after).
+**Every level has SIGNOFF PASS** on these layouts, the top with the partitions in place and its hand-off views committed (runs/*/signoff_layout*.txt, runs/signoff.csv). Flat timing across both levels passes in both modes at SS and FF.
+The top's hold buffers are 7.33% of its standard-cell area (10.35% on layout-8, which did not count the ECO's
+73 endpoint buffers), under the requirement of 10%.
+Open, each in signoff/pending with its best figure: the top's port-register spread (31.8 ps at SS, 36.3 ps at FF,
+against 20 ps) and the slices' (25.2 ps), the port-budget flags of make budgets, and the timing models'
+interpolation between table points (see Closed and open).
 Release 1.0 (4bee718) holds layout-7 and its models; main has not been released since (see Release status).
 
 | level | layout, build commit | sign-off |
 |---|---|---|
-| `cce_slice` | `layout-9`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_slice/signoff_layout9.txt); `--release` 29 checks (runs/cce_slice/release_layout9.txt) |
-| `cce_seq` | `layout-4`, 1a7b1bc | **SIGNOFF PASS**, 28 checks (runs/cce_seq/signoff_layout4.txt); `--release` 29 checks (runs/cce_seq/release_layout4.txt) |
-| `volery_cce` | `layout-8`, b50aea6 | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout8.txt); `--release` 31 checks (runs/volery_cce/release_layout8.txt) |
+| `cce_slice` | `layout-9`, 1a7b1bc, rebuilt at 0ccef2e | **SIGNOFF PASS**, 28 checks (runs/cce_slice/signoff_layout9.txt; rerun at 0ccef2e, runs/cce_slice/signoff_layout9_0ccef2e.txt); `--release` 29 checks (runs/cce_slice/release_layout9.txt, at 1a7b1bc's build) |
+| `cce_seq` | `layout-4`, 1a7b1bc, rebuilt at 0ccef2e | **SIGNOFF PASS**, 28 checks (runs/cce_seq/signoff_layout4.txt; rerun at 0ccef2e, runs/cce_seq/signoff_layout4_0ccef2e.txt); `--release` 29 checks (runs/cce_seq/release_layout4.txt, at 1a7b1bc's build) |
+| `volery_cce` | `layout-9`, 0ccef2e | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout9.txt) |
 
 ## Targets and results
 
@@ -33,31 +34,31 @@ layouts are those above.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS; top PASS (30 checks, layout-8) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
+| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS; top PASS (30 checks, layout-9) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
 | store and load throughput | at least 64 B a cycle | 64 B a cycle each | bench `workload` in sign-off |
 | 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | as above |
 | group-complete to first load request | at most 16 cycles | 13 cycles | as above |
 | setup and hold in each partition, extracted, both modes | no violation | slice +17.7 ps setup, +5.2 ps hold; sequencer +0.4 ps, +9.6 ps | partition sign-off |
-| setup and hold at the top, on the partitions' views | no violation | setup 0.0 ps at SS (a lockup latch that borrows), +3.4 ps hold at FF, in func and in shift | top sign-off |
-| setup and hold flat across both levels | no violation | func: setup 0.0 ps at SS (a lockup latch borrowing 12.9 ps; next +0.4 ps), hold +4.2 ps at SS and +3.4 ps at FF; shift passes at SS and FF | `make flat-timing`, runs/volery_cce/flat_timing_layout8.txt |
-| core insertion, root to any clock pin | at most 595 ps | 520.4 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout8.txt |
-| control insertion | at most 714 ps | 487.7 ps at SS | as above |
-| core skew across both levels | at most 100 ps | 58.0 ps at SS, 69.5 ps at FF | as above |
-| port registers about their mean | within 20 ps (plan); 44.45 ps in sign-off | top 32.1 ps at SS and 36.3 ps at FF (**open**), slices 25.2 ps (**open**), sequencer 13.8 ps | as above |
+| setup and hold at the top, on the partitions' views | no violation | setup 0.0 ps at SS (a lockup latch that borrows), +3.2 ps hold at FF, in func and in shift | top sign-off |
+| setup and hold flat across both levels | no violation | func: setup 0.0 ps at SS (a lockup latch borrowing; next +0.4 ps), hold +4.6 ps at SS and +3.2 ps at FF; shift passes at SS and FF (hold +30.0 and +6.2 ps) | `make flat-timing`, runs/volery_cce/flat_timing_layout9.txt |
+| core insertion, root to any clock pin | at most 595 ps | 520.4 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout9.txt |
+| control insertion | at most 714 ps | 487.6 ps at SS | as above |
+| core skew across both levels | at most 100 ps | 58.2 ps at SS, 68.8 ps at FF | as above |
+| port registers about their mean | within 20 ps (plan); 44.45 ps in sign-off | top 31.8 ps at SS and 36.3 ps at FF (**open**), slices 25.2 ps (**open**), sequencer 13.8 ps | as above |
 | SRAM clock pins | at or before their level's flop mean | all 36 | as above |
-| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 10.35% (**open**; 8.71% on layout-7), 5.63% over every level | `make figures`, runs/volery_cce/figures_layout8.txt; by class in runs/volery_cce/hold_classes.txt (`make hold-classes`) |
-| idle power against full load | at most 15% | 11.70%: 7.01 mW against 59.93 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout8.txt |
-| SLVT share of cells | at most 32% | 8.47% slice, 6.66% sequencer, 6.73% top | `make figures` |
+| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 7.33% (10.35% on layout-8), 5.09% over every level | `make figures`, runs/volery_cce/figures_layout9.txt; by class in runs/volery_cce/hold_classes.txt (`make hold-classes`) |
+| idle power against full load | at most 15% | 11.62%: 6.95 mW against 59.83 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout9.txt |
+| SLVT share of cells | at most 32% | 8.47% slice, 6.66% sequencer, 6.72% top | `make figures` |
 | utilization at the start | 53% per partition | 53.1% slice, 52.6% sequencer | as above |
 | channels between partitions | at most 12 um | 10.46 to 10.57 um | as above |
 | die area at the outline of RTL freeze | slice 6,730, sequencer 12,920, top 58,200 um2 | slice 6,721.4 (50.60 x 132.84 um), sequencer 12,905, top 58,113 | sign-off `goals` |
 | static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59%, top 1.19% | sign-off `ir` |
-| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power`, runs/volery_cce/idle_power_layout8.txt |
+| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power`, runs/volery_cce/idle_power_layout9.txt |
 | size against the estimate of 118,000 cells | estimate | 118,736 cells over every level on these layouts; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
 | coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.4% of branches | top sign-off |
 | scan shift through every chain | every chain | slice 4, sequencer 4, top 24 chains (30,093 flops with the partitions) pass | `make check-scan` |
 | four-state reset simulation | no control output unknown | pass | `make check-four-state` |
-| scan-input false paths | proved | pass; 78 cells on them, none from setup repair, and without the false path 11 of the 24 would miss setup at SS (worst -115.9 ps) | `make scan-inputs`; `make scan-paths`, runs/volery_cce/scan_paths_layout8.txt |
+| scan-input false paths | proved | pass; 78 cells on them, none from setup repair, and without the false path 11 of the 24 would miss setup at SS (worst -120.1 ps) | `make scan-inputs`; `make scan-paths`, runs/volery_cce/scan_paths_layout9.txt |
 
 Figures that pass through an SRAM, that is its read and write timing, its power, the IR drop that it draws and
 the power totals, rest on the SRAM's typical-only view (with 10% derates for the slow and fast corners) and are
@@ -72,24 +73,19 @@ Closed: the specification, interface and partition documents, the design review 
 pipeline models, the reference model, the RTL, the testbench with its twelve runs and two extra runs, the mutant
 bars at every level, the scan shift and four-state simulations, the constraints of every level and mode, every
 level's layout and GDS, sign-off of every level (SIGNOFF PASS), flat timing across both levels, the hand-off
-views, idle power, SRAM power, insertion and skew, the hold-buffer share in each partition and over the block,
+views, idle power, SRAM power, insertion and skew, the hold-buffer share at every level and over the block,
 and the SLVT, utilization, channel and die-area targets.
 
 Open:
 
-- the top's hold buffers, 10.35% of its standard-cell area against under 10% (signoff/pending). They were 8.71%
-  on layout-7, whose partition models gave the late clock-to-output for hold and single setup and hold values;
-  timed on the corrected models, the partitions' outputs into the top's registers took 530 buffers (202 on
-  layout-7). Removing buffers that the final wires no longer need, and a smaller hold margin at the route
-  stage, were not tried;
-- the top's port registers, 32.1 ps about their mean at SS and 36.3 ps at FF against 20 ps, and the slices'
+- the top's port registers, 31.8 ps about their mean at SS and 36.3 ps at FF against 20 ps, and the slices'
   25.2 ps (signoff/pending);
-- make budgets flags 17 port groups at SS and 9 at FF (runs/budgets_layout8.txt); flat timing passes over every
-  path, the flags were read port by port on layout-7 only (runs/budgets_layout7_reading.txt), and no budget was
-  changed (signoff/pending);
-- the timing models' setup and hold tables: they agree with the netlists within 0.5 ps at the written transitions, and miss that bar at 96 ps by up to 0.97 ps from linear interpolation between table points (runs/liberty_layout8.txt); the models before missed there by 30.5 ps (signoff/pending, `make check-liberty`);
-- `make signoff` was not run end to end on layout-8: its sign-off and checks were run one at a time, and make
-  check-liberty as its nine sessions by hand (runs/liberty_layout8.txt).
+- make budgets flags 17 port groups at SS and 9 at FF (runs/budgets_layout9.txt). Read port by port
+  (runs/budgets_layout9_reading.txt), every group meets timing over the whole path, the least slack +5.7 ps;
+  no budget was changed (signoff/pending);
+- the timing models' setup and hold tables: they agree with the netlists within 0.5 ps at the written transitions, and miss that bar at 96 ps by up to 0.97 ps from linear interpolation between table points (runs/liberty_layout8.txt); the models before missed there by 30.5 ps (signoff/pending, `make check-liberty`). Closer table points were not tried;
+- `make signoff` was not run end to end on the current layouts. This checkout rebuilt every level from an empty
+  build folder stage by stage at 0ccef2e, and ran sign-off and the checks one at a time.
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
 (constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off, the flow's stages and the flat
@@ -112,9 +108,10 @@ top 31 (runs/release/release_*.txt).
 doc/release.rst records the tools, thread counts, run times and the checks not run.
 
 Since release 1.0, b50aea6 changed the partitions' views stage and with it every stage of the top from its
-clock tree on, so the release records above are layout-7's. Layout-8 was built and signed off stage by stage in
-one build folder, and passes `signoff run --release` at cb34eba (31 checks, runs/volery_cce/release_layout8.txt);
-it has not been rebuilt by `make signoff` from an empty build folder.
+clock tree on, and 0ccef2e changed the top's ECO stage, so the release records above are layout-7's. Layout-8
+passed `signoff run --release` at cb34eba (31 checks, runs/volery_cce/release_layout8.txt). Layout-9 was built
+stage by stage from an empty build folder at 0ccef2e, with the partitions rebuilt in the same folder, and
+signed off in the same way; it has not been through `make signoff`.
 
 ## Tools
 
