@@ -19,8 +19,8 @@ target that runs it.
   mutant checks run them, the bench and gatesim checks do not, and a release run of sign-off does not count them.
 - The protocol and pipeline models run under `make model`, which is outside CI and outside `make signoff`.
 
-The committed sign-off excerpt of the top's layout-8 (built and signed off at commit b50aea6 with the
-slice's layout-9 and the sequencer's layout-4 in place) shows the bench, gatesim, coverage and mutant checks
+The committed sign-off excerpt of the top's layout-9 (built at commit 0ccef2e and signed off at a3f953c with the
+slice's layout-9 and the sequencer's layout-4, rebuilt at 0ccef2e, in place) shows the bench, gatesim, coverage and mutant checks
 passing. The mutant check also needs every one of its runs to pass with no mutant on, so that
 excerpt covers the two extra runs as well. Nothing else in the last column is claimed to pass unless a committed
 run record shows it.
@@ -149,8 +149,8 @@ Findings
        registers hang on a tap of the band trunk (specification, section Clock plan).
      - Routed timing and the clock arrival table at SS and FF, for the spread of the port registers. Sign-off's
        clocks check. The 20 ps is held by `make clock-table`, part of `make signoff`, and sign-off's clocks check
-       holds only 5% of the period (44.45 ps), which passes on the top's layout-8. On that layout (clock table
-       at b50aea6) the 20 ps still misses: the top's 2,915 port registers spread -32.1 ps at SS and -36.3 ps at
+       holds only 5% of the period (44.45 ps), which passes on the top's layout-9. On that layout (clock table
+       at 0ccef2e) the 20 ps still misses: the top's 2,915 port registers spread -31.8 ps at SS and -36.3 ps at
        FF, each slice's 766 -25.2 ps at SS, and sign-off's pending list carries the miss.
    * - 12
      - The SRAM's Liberty view already charges each macro about 6 mW at full rate, and a fixed 3 mW a macro would
@@ -168,7 +168,7 @@ Findings
      - SRAM clock pins sit at the flops' leaf level and never later than the flops' mean (specification, section
        Clock plan).
      - Routed timing and the clock arrival table, at every SRAM clock pin against its flops' mean. This is
-       `make clock-table`, part of `make signoff`, whose committed excerpt on the top's layout-8 (at b50aea6)
+       `make clock-table`, part of `make signoff`, whose committed excerpt on the top's layout-9 (at 0ccef2e)
        puts all 36 SRAM clock pins at or before their level's flop mean at SS and FF.
    * - 14
      - A slice's store credits ran out after beat 0 of a chunk, which still held three outbound slots and needed

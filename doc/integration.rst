@@ -8,8 +8,8 @@ its west side. The behaviour at every pin is given in *Volery-CCE interface*. Th
 needs to place, clock, reset, time, test and power each instance.
 
 Every figure below names the make target that produced it. Unless a row says otherwise, the figures come from the
-slice's layout-9 and the sequencer's layout-4, both built at commit 1a7b1bc, and the top's layout-8, built at commit
-b50aea6 on the partitions' views of that commit. Every level has SIGNOFF PASS on these layouts. The commit at which each check read those layouts, where
+slice's layout-9 and the sequencer's layout-4, built at commit 1a7b1bc and rebuilt unchanged at 0ccef2e, and the
+top's layout-9, built at commit 0ccef2e on the partitions' views. Every level has SIGNOFF PASS on these layouts. The commit at which each check read those layouts, where
 its record gives one, is listed under Sources of the figures at the end. A rebuild at a later commit will
 replace them, and the tables are arranged so that each figure can be replaced in place.
 
@@ -25,7 +25,7 @@ signal pins                   3,209                     abstract, `make handoff`
 supply pins                   `VDD`, `VSS`, on M9       abstract, `make handoff`
 ============================= ========================= ===================================================
 
-The outline of the top's layout-8 is the frozen one. The flow holds the slice at its frozen outline, and the slice's
+The outline of the top's layout-9 is the frozen one. The flow holds the slice at its frozen outline, and the slice's
 layout-9 is 50.60 x 132.84 um.
 
 Pins stand on the outline and reach 0.192 um into it. Positions are measured along the edge from the south-west
@@ -180,9 +180,9 @@ The partitions inside have budgets of their own (533 ps of the cycle outside eac
 the repository's budget table, to which `make check-budget-sdc` holds each partition's constraints, and they
 concern the chip only as part of the block's own timing.
 
-Pins that miss their budget in the flat timing on the top's layout-8 (`make flat-timing`): none. Flat timing
-passes in both modes at SS and FF (func: setup 0.0 ps at SS, a lockup latch that borrows 12.9 ps, then +0.4 ps
-into the sequencer's `clock_gate_10`; hold +4.2 ps at SS and +3.4 ps at FF). The two misses of layout-7, the core
+Pins that miss their budget in the flat timing on the top's layout-9 (`make flat-timing`): none. Flat timing
+passes in both modes at SS and FF (func: setup 0.0 ps at SS, a lockup latch that borrows, then +0.4 ps
+into the sequencer's `clock_gate_10`; hold +4.6 ps at SS and +3.2 ps at FF). The two misses of layout-7, the core
 reset into the sequencer (setup -0.1 ps) and the sequencer's read data into the top (hold under 0.05 ps), are
 closed by the partitions' timing models described below, which table setup and hold by input transition and
 give the earliest clock-to-output at FF.
@@ -229,7 +229,7 @@ has no constraints of its own in either mode.
 
 The block has 24 chains at its pins. The scan flops have only an inverted output, so a chain delivers its pattern
 inverted once for each flop. The lengths below were traced by `make check-scan` on the slice's layout-9, the
-sequencer's layout-4 and the top's layout-8, whose shift simulation passes on every chain. The chains are stitched
+sequencer's layout-4 and the top's layout-9, whose shift simulation passes on every chain. The chains are stitched
 at placement, so they hold for every later layout built on the same placement.
 
 ============= =============================== ============================= ==================================
@@ -241,7 +241,7 @@ chains        through                         flops a chain                 inve
 ============= =============================== ============================= ==================================
 
 Where one of the top's chains passes between the core and control domains, a `DLLx1` lockup latch joins them.
-The flat timing on the top's layout-8 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
+The flat timing on the top's layout-9 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
 which are named for chain 23. In shift, `make flat-timing` on these layouts passes at SS and FF, and the top's
 sign-off passes setup and hold in shift at every corner.
 
@@ -265,7 +265,7 @@ straps. The drop in the chip's own grid up to those points is outside this share
 ================================= ============ ================ ============================================
 level                             share        at 0.70 V (TT)   measured
 ================================= ============ ================ ============================================
-top grid, to each partition       1.5%         10.5 mV          1.19% on the top's layout-8 (b50aea6)
+top grid, to each partition       1.5%         10.5 mV          1.19% on the top's layout-9 (0ccef2e)
 each slice, from its pins         1.5%         10.5 mV          1.03% on the slice's layout-9 (1a7b1bc)
 the sequencer, from its pins      1.5%         10.5 mV          0.59% on the sequencer's layout-4 (1a7b1bc)
 a partition cell, in all          3%           21 mV
@@ -333,19 +333,17 @@ passes through an SRAM is therefore an estimate: its read and write timing insid
 IR drop that it draws and the power totals above. The power figures rest on testbench activity at the typical
 corner.
 
-Every level has SIGNOFF PASS on these layouts: the slice and the sequencer on 28 checks each (layout-9 and layout-4), and the top on 30 with both partitions in place (layout-8, setup 0.0 ps at SS on a lockup latch that borrows, hold +3.4 ps at FF, IR 1.19%). What stays open is listed in sign-off's pending list, with its figure, and in the checks below that
+Every level has SIGNOFF PASS on these layouts: the slice and the sequencer on 28 checks each (layout-9 and layout-4), and the top on 30 with both partitions in place (layout-9, setup 0.0 ps at SS on a lockup latch that borrows, hold +3.2 ps at FF, IR 1.19%). What stays open is listed in sign-off's pending list, with its figure, and in the checks below that
 are not on that list.
 
 ======================================= =========================================================== ===============
-item                                    figure on layouts 9, 4 and 8                                make target
+item                                    figure on layouts 9, 4 and 9                                make target
 ======================================= =========================================================== ===============
-hold buffers at the top                 10.35% of its standard-cell area, against under 10%         `make figures`
-                                        (8.71% on layout-7)
-port registers about their mean         top 32.1 ps at SS and 36.3 ps at FF, each slice 25.2 ps,    `make
+port registers about their mean         top 31.8 ps at SS and 36.3 ps at FF, each slice 25.2 ps,    `make
                                         against 20 ps                                               clock-table`
-partition port budgets                  17 flags at SS and 9 at FF, no budget changed; flat timing  `make budgets`
-                                        passes over every path. The flags were read port by port
-                                        on layout-7 only (runs/budgets_layout7_reading.txt)
+partition port budgets                  17 flags at SS and 9 at FF, no budget changed; read port    `make budgets`
+                                        by port (runs/budgets_layout9_reading.txt), every group
+                                        meets timing over the whole path, least slack +5.7 ps
 timing models against their netlists    within 0.5 ps at the written transitions; at 96 ps up       `make
                                         to 0.97 ps from interpolation between table points          check-liberty`
 ======================================= =========================================================== ===============

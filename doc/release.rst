@@ -190,3 +190,25 @@ GDS comparison                  every level   the rebuilt GDS files were not com
 
 The release run's own checks that ended OPEN are on sign-off's pending list: `flat-timing` (flat_timing),
 `clock-table` (port_register_spread) and `budgets` (port_budgets).
+
+After release 1.0: the rebuild at 0ccef2e
+-----------------------------------------
+
+Main has not been released since 1.0. At 0ccef2e every level was rebuilt from an empty build folder in one
+checkout of main, stage by stage rather than by `make signoff`: `make -j2 views-cce_slice views-cce_seq` from
+19:36 to 21:04 UTC on 2026-12-23, then `make final-volery_cce` and `make views-volery_cce` to 22:33, each stage
+at 8 threads, with the two partitions' sign-offs and the own checks beside the top's later stages. The partitions'
+hand-off views (LEF, Liberty at every corner and constraints) came out byte for byte the committed ones. Stage
+times in seconds, from each stage's log:
+
+========= ===== ========= ==== ===== === ======== ====== ======= ===== ===== ===== =====
+level     synth floorplan scan place cts abstract repair balance route eco   final views
+========= ===== ========= ==== ===== === ======== ====== ======= ===== ===== ===== =====
+slice     26    14        14   68    63  22       49             534   578   57    673
+sequencer 90    18        20   283   122 33       209            1,414 1,613 126   1,364
+top       29    23        18   132   114          74     122     1,404 770   134   2,492
+========= ===== ========= ==== ===== === ======== ====== ======= ===== ===== ===== =====
+
+Sign-off (`--record`) then passed at every level: the slice and the sequencer at 0ccef2e (28 checks each), the
+top at a3f953c (30 checks, 27 minutes). The own checks of `make signoff` were run one at a time, as were the
+analyses and `make pictures`; the README gives each figure with its record.
