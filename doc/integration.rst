@@ -344,8 +344,8 @@ port registers about their mean         top 31.8 ps at SS and 36.3 ps at FF, eac
 partition port budgets                  17 flags at SS and 9 at FF, no budget changed; read port    `make budgets`
                                         by port (runs/budgets_layout9_reading.txt), every group
                                         meets timing over the whole path, least slack +5.7 ps
-timing models against their netlists    within 0.5 ps at the written transitions; at 96 ps up       `make
-                                        to 0.97 ps from interpolation between table points          check-liberty`
+timing models against their netlists    within 0.5 ps at the written transitions; at 96 ps the      `make
+                                        partitions' miss by up to 0.96 ps from interpolation        check-liberty`
 ======================================= =========================================================== ===============
 
 Timing models
@@ -369,7 +369,7 @@ pin, and carry the following.
 
 The check of each model against its netlist (`make check-liberty`, 1% or 0.5 ps) judges setup and hold at the
 transitions the models were written at and again at 96 ps, between two table points, and the corner's
-clock-to-output arrival. On these layouts (runs/liberty_layout8.txt) every model agrees within the bar at the written transitions and on its clock-to-output, and the tables miss it at 96 ps by up to 0.97 ps, from linear interpolation between 64 and 128 ps (16 of the top's 2,720 setup arcs at FF, most of the partitions' arcs at TT and FF). The models before missed there by up to 30.5 ps.
+clock-to-output arrival. On these layouts (runs/liberty_layout9.txt) every model agrees within the bar at the written transitions and on its clock-to-output, and the top's three models pass at 96 ps too; the partitions' tables miss the bar at 96 ps by up to 0.96 ps, from linear interpolation between 64 and 128 ps (most of their arcs at TT and FF, one slice arc at SS). The models before missed there by up to 30.5 ps.
 
 Sources of the figures
 ----------------------
@@ -377,23 +377,25 @@ Sources of the figures
 ====================================== ======================================================= =================
 make target                            layouts read                                            commit of the run
 ====================================== ======================================================= =================
-sign-off and its ir check, partitions  slice layout-9 and sequencer layout-4, built at         not recorded
-                                       1a7b1bc
-sign-off and its ir check, top         top layout-8, built at b50aea6, with the partitions     b50aea6
+sign-off and its ir check, partitions  slice layout-9 and sequencer layout-4, built at         0ccef2e
+                                       1a7b1bc and rebuilt unchanged at 0ccef2e
+sign-off and its ir check, top         top layout-9, built at 0ccef2e, with the partitions     a3f953c
                                        above in place
-`make handoff`                         as above, the partitions' views written at b50aea6      b50aea6
-`make clock-table`, `make flat-timing` as above                                                b50aea6
-`make figures`, `make hold-classes`    as above                                                b50aea6
-`make idle-power`, `make sram-power`   as above                                                b50aea6
-`make budgets`, `make scan-paths`      as above                                                b50aea6
-`make check-scan`                      as above                                                b50aea6
-`make check-liberty`                   the hand-off views of the same layouts, one session a   b50aea6
-                                       level and corner
-`make crossings`, `make sram-read`,    slice layout-9, sequencer layout-4, top layout-7        8ae4486, 0bfb021
+`make handoff`                         as above                                                fd438c7
+`make clock-table`, `make flat-timing` as above                                                0ccef2e
+`make figures`                         as above                                                0ccef2e
+`make hold-classes`                    as above                                                fd438c7
+`make idle-power`, `make sram-power`   as above                                                0ccef2e
+`make budgets`, `make scan-paths`      as above                                                0ccef2e
+`make check-scan`                      as above                                                0ccef2e
+`make crossings`, `make sram-read`,    as above                                                0ccef2e
 `make clock-gates`
+`make check-liberty`                   the hand-off views of the same layouts, one session a   a3f953c
+                                       level and corner
 ====================================== ======================================================= =================
 
-"b50aea6" means that commit's flow, with documents, run records, the committed hand-off views and the pending
-list changed in the working tree; none of those is an input of a build. Release 1.0 (4bee718) rebuilt the
-layouts before these, with the top's layout-7, from an empty build folder (runs/release/make_signoff_4bee718.txt);
-layout-8 has not been through such a rebuild.
+A commit named here means that commit's flow, with documents, run records, the committed hand-off views and the
+pending list changed in the working tree; none of those is an input of a build. Release 1.0 (4bee718) rebuilt
+the layouts before these, with the top's layout-7, from an empty build folder
+(runs/release/make_signoff_4bee718.txt). The layouts above were rebuilt from an empty build folder stage by stage,
+not by `make signoff`.

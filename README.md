@@ -25,7 +25,7 @@ Release 1.0 (4bee718) holds layout-7 and its models; main has not been released 
 |---|---|---|
 | `cce_slice` | `layout-9`, 1a7b1bc, rebuilt at 0ccef2e | **SIGNOFF PASS**, 28 checks (runs/cce_slice/signoff_layout9.txt; rerun at 0ccef2e, runs/cce_slice/signoff_layout9_0ccef2e.txt); `--release` 29 checks (runs/cce_slice/release_layout9.txt, at 1a7b1bc's build) |
 | `cce_seq` | `layout-4`, 1a7b1bc, rebuilt at 0ccef2e | **SIGNOFF PASS**, 28 checks (runs/cce_seq/signoff_layout4.txt; rerun at 0ccef2e, runs/cce_seq/signoff_layout4_0ccef2e.txt); `--release` 29 checks (runs/cce_seq/release_layout4.txt, at 1a7b1bc's build) |
-| `volery_cce` | `layout-9`, 0ccef2e | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout9.txt) |
+| `volery_cce` | `layout-9`, 0ccef2e | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout9.txt); `--release` 31 checks (runs/volery_cce/release_layout9.txt) |
 
 ## Targets and results
 
@@ -83,7 +83,7 @@ Open:
 - make budgets flags 17 port groups at SS and 9 at FF (runs/budgets_layout9.txt). Read port by port
   (runs/budgets_layout9_reading.txt), every group meets timing over the whole path, the least slack +5.7 ps;
   no budget was changed (signoff/pending);
-- the timing models' setup and hold tables: they agree with the netlists within 0.5 ps at the written transitions, and miss that bar at 96 ps by up to 0.97 ps from linear interpolation between table points (runs/liberty_layout8.txt); the models before missed there by 30.5 ps (signoff/pending, `make check-liberty`). Closer table points were not tried;
+- the partitions' timing models: their setup and hold tables agree with the netlists within 0.5 ps at the written transitions, and miss that bar at 96 ps by up to 0.96 ps from linear interpolation between table points; the top's three models now pass at 96 ps too (runs/liberty_layout9.txt; the models before the tables missed there by 30.5 ps). Closer table points were not tried (signoff/pending, `make check-liberty`);
 - `make signoff` was not run end to end on the current layouts. This checkout rebuilt every level from an empty
   build folder stage by stage at 0ccef2e, and ran sign-off and the checks one at a time.
 
@@ -111,7 +111,9 @@ Since release 1.0, b50aea6 changed the partitions' views stage and with it every
 clock tree on, and 0ccef2e changed the top's ECO stage, so the release records above are layout-7's. Layout-8
 passed `signoff run --release` at cb34eba (31 checks, runs/volery_cce/release_layout8.txt). Layout-9 was built
 stage by stage from an empty build folder at 0ccef2e, with the partitions rebuilt in the same folder, and
-signed off in the same way; it has not been through `make signoff`.
+signed off in the same way, and passes `signoff run --release` at a74cfd3 (31 checks,
+runs/volery_cce/release_layout9.txt); it has not been through `make signoff` from an empty build folder. A CI dry
+run (.ci/run in a fresh clone of a74cfd3 with an empty HOME) passed in 988 s.
 
 ## Tools
 
