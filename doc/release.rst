@@ -210,5 +210,9 @@ top       29    23        18   132   114          74     122     1,404 770   134
 ========= ===== ========= ==== ===== === ======== ====== ======= ===== ===== ===== =====
 
 Sign-off (`--record`) then passed at every level: the slice and the sequencer at 0ccef2e (28 checks each), the
-top at a3f953c (30 checks, 27 minutes). The own checks of `make signoff` were run one at a time, as were the
-analyses and `make pictures`; the README gives each figure with its record.
+top at a3f953c (30 checks, 27 minutes). The own checks of `make signoff` were first run one at a time, as were the
+analyses and `make pictures`. `make signoff` then ran at 0e51036 on the same build folder, where the layouts
+and hand-off steps found every stage up to date, and ended OPEN in 2,212 s on the pending rows port_budgets,
+port_register_spread and liberty_views, with every sign-off SIGNOFF PASS (runs/release/make_signoff_0e51036.txt,
+runs/release/signoff_steps_0e51036.txt). `signoff run --release` passed on the top's layout-9 at a74cfd3 (31
+checks); the partitions' release runs of their 1a7b1bc builds stand, since the rebuild gave the same views.

@@ -84,8 +84,9 @@ Open:
   (runs/budgets_layout9_reading.txt), every group meets timing over the whole path, the least slack +5.7 ps;
   no budget was changed (signoff/pending);
 - the partitions' timing models: their setup and hold tables agree with the netlists within 0.5 ps at the written transitions, and miss that bar at 96 ps by up to 0.96 ps from linear interpolation between table points; the top's three models now pass at 96 ps too (runs/liberty_layout9.txt; the models before the tables missed there by 30.5 ps). Closer table points were not tried (signoff/pending, `make check-liberty`);
-- `make signoff` was not run end to end on the current layouts. This checkout rebuilt every level from an empty
-  build folder stage by stage at 0ccef2e, and ran sign-off and the checks one at a time.
+- `make signoff` was not run end to end from an empty build folder on the current layouts. Every level was
+  rebuilt from an empty build folder stage by stage at 0ccef2e, and `make signoff` then ran on that build folder
+  at 0e51036 and ended OPEN on the three rows above (see Release status).
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
 (constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off, the flow's stages and the flat
@@ -102,7 +103,7 @@ changes only the order of make signoff's steps, CI's sign-off folders and docume
 OPEN: every sign-off is SIGNOFF PASS (slice 28 checks, sequencer 28, top 30), every own check passes but three
 whose misses are the pending rows flat_timing, port_register_spread and port_budgets
 (runs/release/make_signoff_4bee718.txt, runs/release/signoff_steps_*.txt). The rebuilt netlists, DEFs, databases, timing models
-and hand-off views are byte for byte those of the layouts above; every level's SPEF differs only in its date line.
+and hand-off views are byte for byte those of the layouts it released (slice layout-9, sequencer layout-4, top layout-7); every level's SPEF differs only in its date line.
 `signoff run --release` at 4bee718 on the rebuilt layouts passes at every level: slice 29 checks, sequencer 29,
 top 31 (runs/release/release_*.txt).
 doc/release.rst records the tools, thread counts, run times and the checks not run.
@@ -112,8 +113,12 @@ clock tree on, and 0ccef2e changed the top's ECO stage, so the release records a
 passed `signoff run --release` at cb34eba (31 checks, runs/volery_cce/release_layout8.txt). Layout-9 was built
 stage by stage from an empty build folder at 0ccef2e, with the partitions rebuilt in the same folder, and
 signed off in the same way, and passes `signoff run --release` at a74cfd3 (31 checks,
-runs/volery_cce/release_layout9.txt); it has not been through `make signoff` from an empty build folder. A CI dry
-run (.ci/run in a fresh clone of a74cfd3 with an empty HOME) passed in 988 s.
+runs/volery_cce/release_layout9.txt). `make signoff` at 0e51036, on that build folder with every stage up to
+date, ended OPEN in 2,212 s: every sign-off is SIGNOFF PASS (slice 28 checks, sequencer 28, top 30), and every own
+check passes but three whose misses are the pending rows port_budgets, port_register_spread and liberty_views
+(runs/release/make_signoff_0e51036.txt, runs/release/signoff_steps_0e51036.txt). It has not been run end to end
+from an empty build folder on layout-9. A CI dry run (.ci/run in a fresh clone of a74cfd3 with an empty HOME)
+passed in 988 s.
 
 ## Tools
 
