@@ -142,7 +142,8 @@ The order at power-up and after any full reset is as follows.
 #. The NoC and the link controllers may grant credits from the 16th cycle after `rst_full_n` rises.
 #. The first AXI4-Lite transfer may start on the first control edge after the last of `rst_ctrl_n` and
    `rst_full_n` has risen, plus at most 8 core cycles.
-#. Software sets `CTRL.ENABLE`, and `desc_ready` rises within 4 core cycles of the write response.
+#. Software sets `CTRL.ENABLE`, and `desc_ready` rises within 4 core cycles of the control edge at which
+   `axil_bvalid` rises.
 
 In operation, `rst_core_n` and `rst_ctrl_n` may be asserted alone or overlap in any way, and each keeps its own
 effect. Outputs go quiet within 8 cycles after a pin falls.

@@ -18,6 +18,7 @@ Units and conventions
 - A transfer on a valid-only channel happens in every cycle in which its valid is high. A credit input is a pulse:
   each cycle in which it is high returns one credit.
 - A record is the block's state for one chunk in flight. There are 256 records, named by an 8-bit index.
+  Records are taken in ring order, from record 0 after every core or full reset.
 - The generation is a 2-bit count that tells the block's traffic before a core reset from traffic after it.
 
 Ports
@@ -62,7 +63,9 @@ port                      dir   function
 ========================= ===== ======================================================================
 
 Both channels follow the usual valid/ready rules. Once `cpl_valid` is high, it and `cpl_data` hold until the
-completion is taken. `desc_ready` may rise and fall whether or not `desc_valid` is high.
+completion is taken. `desc_ready` may rise and fall whether or not `desc_valid` is high. It is high within 8
+cycles once `CTRL.ENABLE` is set, fewer than 16 accepted descriptors wait for their completions to be taken, no
+reset is in force and `STATUS.DRAINING` is low.
 
 Descriptor format:
 
@@ -79,7 +82,8 @@ bits         field          meaning
 
 Chunk c of the share (c from 0 to `count_m1`) reads lines `src_line + 4c` to `src_line + 4c + 3`, is known to the
 switch as chunk address `chunk_base + c` (16 bits, wrapping), and is written back to lines `dst_line + 4c` to
-`dst_line + 4c + 3`. Line arithmetic wraps at 42 bits.
+`dst_line + 4c + 3`. Line arithmetic wraps at 42 bits. The reads of a share go in line order, chunk by chunk and
+beats 0 to 3.
 
 Completion format:
 
@@ -171,7 +175,8 @@ bits         field          meaning
 
 Each port sends the four beats of a chunk's stores in beat order and the chunks in the order of the chunks'
 first NoC reads. The switch reduces by (`group`, `chunk`, `beat`). Load requests of one chunk leave in beat order,
-but load returns may come back in any order.
+and a port sends a chunk's four requests before the next chunk's, chunks in pick order, the same on every port.
+Load returns may come back in any order.
 
 Group-complete and load-return header (`gc_hdr`, `rsp_hdr`):
 
@@ -222,21 +227,22 @@ address   register         access contents
 `0x020`   `PARAMS`         RO     `[7:0]` `LOAD_TAGS`, `[15:8]` tag table entries a port
 ========= ================ ====== ======================================================================
 
-`CTRL.ENABLE` takes effect on intake within 4 core cycles of the write response. Clearing it stops new
+`CTRL.ENABLE` takes effect on intake within 4 core cycles of the control edge at which `axil_bvalid` rises. Clearing it stops new
 descriptors and does not disturb shares in flight. The byte lane `wstrb[0]` must be set for the write to
 change `ENABLE`.
 
 `ERROR_COUNT` adds one for each of: a group-complete or load return of the current generation with nonzero status;
 a group-complete for a record that is not waiting for one from that port; a load return whose tag is not
 outstanding at that port; a load return whose record field differs from its tag's record. The second and third
-are discarded. A return with a mismatched record is still used, since the tag decides where its data goes.
+are discarded. A return with a mismatched record is still used, since the tag decides where its data goes. A
+group-complete adds one for each of these that it meets, and a load return adds one however many it meets.
 `STALE_COUNT` adds one for each group-complete or load return whose generation is not the current one, for each
 that arrives while the core logic is in reset, and for each of an earlier use of the current generation (see
 Resets). Such a message is discarded and is never also counted in
 `ERROR_COUNT`. A counter may add several events in one cycle and misses none. `STATUS[29:25]` follows the top's clock enable of each partition, which is high during any reset, while the
 partition holds work, while a NoC read (slices) or write (sequencer) is owed, and for 8 cycles after the top last
-sent it anything, so every bit is low once the block
-has been idle for a few cycles. `STATUS.BUSY` is high while the block holds
+sent it anything, so every bit is low from 16 cycles after the block's last request, return, acknowledgement,
+group-complete or completion at the pins. `STATUS.BUSY` is high while the block holds
 a descriptor, from at most 2 cycles after it is accepted until its completion is taken.
 
 Resets

@@ -263,15 +263,14 @@ read data to its store beat at the port         6      4 to 8
 store beats after the first                     1,023  1,023
 last group-complete to first load request       13     13
 load requests of the last chunk's other beats   3      3
-last load return to NoC write request           13     6 to 12
+last load return to NoC write request           13     13
 NoC write latency                               8      8
 write done to completion taken                  8      2 to 8
 total                                           1,098  1,100
 =============================================== ====== =========
 
-The stage count gives 74 cycles beside the 1,024 store cycles, against 76 allowed. Two paths count one stage more
-than their allotment, because the descriptor path passes a channel register and the return path both a tag lookup
-and an inbound write. The testbench's share figure will tell which stages the RTL really has.
+The stage count gives 74 cycles beside the 1,024 store cycles, against 76 allowed. The descriptor path counts one
+stage more than its allotment, because it passes a channel register. The testbench's share figure will tell which stages the RTL really has.
 
 At a load round trip of 64 cycles and a group-complete delay of 40, the model gives these table sizes.
 

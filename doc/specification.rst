@@ -202,26 +202,33 @@ Outbound slots
    would leave one slot free for a 33rd header.
 
 Load tags
-   `LOAD_TAGS` is the number of loads that may be outstanding beyond the link port. A tag is held for the round
-   trip at the port plus the slice's own allocation, port and lookup cycles, so the table has `LOAD_TAGS` + 4
-   entries. Full rate then holds for a round trip of exactly `LOAD_TAGS` cycles at the port, and beyond that the
-   load rate falls to `LOAD_TAGS` over the round trip. The plan set 64 and accepted 32 to 96 after trial synthesis,
-   because it is the parameter that moves the slice's size most. The first synthesis put the slice at about
-   9,000 cells against its estimate of 22,000, and no accepted value comes near the estimate (about 44 cells a
-   tag), so `LOAD_TAGS` is set to 96, the value nearest it. Full rate then holds for round trips up to 96 cycles
-   at the port. The 7-bit tag covers the 100 entries. Beyond 96 cycles the rate falls a little below
-   `LOAD_TAGS` over the round trip, because a chunk's inbound slot is taken at the pick and waits in the slice's
-   load command queue while tags are short, so the 32 slots bind first (0.625 of full rate at 144 cycles in the
-   bench's load_rate run, against 0.667 for the tags alone).
+   A tag is held for the round trip at the port plus the slice's own allocation, port and lookup cycles, so the
+   table has `LOAD_TAGS` + 4 entries. Full rate holds for a round trip of up to `LOAD_TAGS` cycles at the port. A
+   port can have `LOAD_TAGS` + 4 loads outstanding (`PARAMS[15:8]`), so beyond that round trip the rate falls to
+   at most (`LOAD_TAGS` + 4) over it. The plan set 64 and accepted 32 to 96 after trial synthesis, because it is
+   the parameter that moves the slice's size most. The first synthesis put the slice at about 9,000 cells against
+   its estimate of 22,000, and no accepted value comes near the estimate (about 44 cells a tag), so `LOAD_TAGS` is
+   set to 96, the value nearest it. Full rate then holds for round trips up to 96 cycles at the port. The 7-bit
+   tag covers the 100 entries. Beyond 96 cycles the rate comes in below that bound, because a chunk's inbound slot
+   is taken at the pick and waits in the slice's load command queue while tags are short, so the 32 slots bind as
+   well. The bench's load_rate run measures 0.812 of full rate at a round trip of 120 cycles, against 0.833 for
+   the 100 entries, and 0.625 at 144 cycles, against 0.694, over a window of 384 cycles that starts 64 cycles
+   after the share's first load request and so takes in the share's start.
 
 Inbound chunk slots
    A chunk slot is held from its pick to its fourth NoC write. That is the load round trip at the port plus about
-   22 cycles of the block's own: 7 from the pick to the first load request at the port, 3 more for beats 1 to 3,
-   and about 12 from the last return to the write and the slot's release. At one chunk every 4 cycles, a round
-   trip of R cycles needs (R + 22) / 4 slots, which is 22 slots at `LOAD_TAGS` = 64 and 30 at 96. The 32 slots
+   23 cycles of the block's own: 7 from the pick to the first load request at the port, 3 more for beats 1 to 3,
+   and 13 from the last return to the write and the slot's release. At one chunk every 4 cycles, a round trip of
+   R cycles needs (R + 23) / 4 slots, which is 22 slots at `LOAD_TAGS` = 64 and 30 at 96. The 32 slots
    cover the whole range with 2 to spare for NoC write credits that return late. Slots come from a free map and
    not from the record index, because group-completes arrive out of order and records r and r + 32 would
    otherwise share a slot.
+
+Descriptors
+   The sequencer holds 16 descriptors. A descriptor's credit is held for about 75 cycles of the block's own, the
+   switch's two delays and 4 cycles for each of its chunks, while 16 descriptors of n chunks carry 64n cycles of
+   stores. They therefore hold full rate for switch delays of up to about 60n − 75 cycles in all, so shares of 8
+   chunks cover about 400 cycles and shares of 17 chunks the records' 950.
 
 Queues and windows
    The read queue's 8 tokens cover its loop of about 4 cycles. The 8 load commands a slice cover the load command
@@ -232,8 +239,8 @@ Queues and windows
 Throughput and latency
 ----------------------
 
-Full rate is 64 B a cycle in each direction, 72 GB/s each way at 1.125 GHz, with both phases overlapped. In every
-cycle it needs:
+Full rate is 64 B a cycle in each direction, 72 GB/s each way at 1.125 GHz, with both phases overlapped, for
+shares long enough to cover the switch's delays (Descriptors, under Table sizes). In every cycle it needs:
 
 - one NoC read and one NoC write of 64 B,
 - one store beat, one load request and one load return of 16 B at each slice,
@@ -265,15 +272,15 @@ chunk's path, which we allot as follows.
    * - the chunk's other three load requests
      - 3
    * - last load return at the link pins to its NoC write at the pins
-     - 6 to 12
+     - 13
    * - NoC write acknowledgement (testbench)
      - 8
    * - acknowledgement at the pins to the completion at the pins
      - 2 to 8
    * - total beside the 1,024 store cycles
-     - 55 to 75
+     - 62 to 76
 
-At the top of the range one cycle is left. The group-complete path and the write merge are therefore kept as short
+At the top of the range no cycle is left. The group-complete path and the write merge are therefore kept as short
 as timing allows, and no stage is added to either without taking one out elsewhere on this path.
 
 Group-complete to load request

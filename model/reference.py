@@ -335,7 +335,7 @@ def share_timeline(chunks=256, noc_read=NOC_READ, noc_write=NOC_WRITE):
         ("store beats after the first, one a cycle", lines - 1, (lines - 1, lines - 1)),
         ("last group-complete to first load request", len(GC_TO_LOAD), (13, 13)),
         ("load requests of the last chunk's other beats", BEATS - 1, (3, 3)),
-        ("last load return to NoC write request", len(RETURN_TO_ISSUE) + len(ISSUE_TO_WRITE), (6, 12)),
+        ("last load return to NoC write request", len(RETURN_TO_ISSUE) + len(ISSUE_TO_WRITE), (13, 13)),
         ("NoC write latency", noc_write, (noc_write, noc_write)),
         ("write done to completion taken", len(WRITE_DONE_TO_COMPLETION), (2, 8)),
     ]

@@ -35,7 +35,7 @@ layouts are those above.
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off at every level | SIGNOFF PASS | slice and sequencer PASS; top PASS (30 checks, layout-9) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
-| store and load throughput | at least 64 B a cycle | 64 B a cycle each | bench `workload` in sign-off |
+| store and load throughput | at least 64 B a cycle | 64 B a cycle each, on eleven shares of 32 to 128 chunks posted back to back | bench `workload` in sign-off |
 | 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | as above |
 | group-complete to first load request | at most 16 cycles | 13 cycles | as above |
 | setup and hold in each partition, extracted, both modes | no violation | slice +17.7 ps setup, +5.2 ps hold; sequencer +0.4 ps, +9.6 ps | partition sign-off |
