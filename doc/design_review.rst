@@ -15,8 +15,8 @@ target that runs it.
   `reset_full`, `reset_credit`, `full_tables`, `same_group`, `load_rate`, `noc_credit`, `gc_order` and `errors`.
   Sign-off's bench check runs them on the RTL, and its gatesim check on the synthesized and final netlists, at
   every level.
-- `gen_wrap` and `reset_overlap` stand in each level's sign-off configuration as an extra bench. The coverage and
-  mutant checks run them, the bench and gatesim checks do not, and a release run of sign-off does not count them.
+- `gen_wrap`, `reset_overlap` and `reset_edge` stand in each level's sign-off configuration as an extra bench. The
+  coverage and mutant checks run them, the bench and gatesim checks do not, and a release run of sign-off does not count them.
 - The protocol and pipeline models run under `make model`, which is outside CI and outside `make signoff`.
 
 The committed sign-off excerpt of the top's layout-9 (built at commit 0ccef2e and signed off at a3f953c with the

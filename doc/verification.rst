@@ -267,11 +267,18 @@ reset_overlap  With at least 16 NoC reads owed (reads after 80 cycles) and at le
                of 30 cycles that starts 10 cycles into it. `ctrl_phase` must keep alternating, `GENERATION` must
                have advanced by one and `CTRL` read zero, the owed reads must be discarded, and a share posted
                after both resets must complete on the credits kept.
+reset_edge     Ten one-chunk shares each wait at the completion port with `cpl_ready` low while a core reset
+               falls, and `cpl_ready` rises at a different edge each time, from the last rising edge before
+               `rst_core_n` falls to the ninth after it. Ten more descriptors are offered to the idle, enabled
+               block at the same edges of ten more core resets. After each reset `CPL_COUNT` and `DESC_COUNT`
+               must equal the completions taken and the descriptors accepted at the pins, so no transfer made at
+               the start of a reset is lost to the counters.
 ============== ==================================================================================================
 
-The design file holds the twelve runs that sign-off allows there. `gen_wrap` and `reset_overlap` stand in each
-level's sign-off configuration as an extra bench of the same testbench. Sign-off's bench check runs only the
-twelve, but the coverage and mutant checks run all fourteen, and each fails if any run fails with no mutant on.
+The design file holds the twelve runs that sign-off allows there. `gen_wrap`, `reset_overlap` and `reset_edge`
+stand in each level's sign-off configuration as an extra bench of the same testbench. Sign-off's bench check runs
+only the twelve, but the coverage and mutant checks run all fifteen, and each fails if any run fails with no
+mutant on.
 
 Every run checks every completion and every NoC write.
 

@@ -346,34 +346,36 @@ module volery_cce (
   assign draining = read_draining | write_draining | (|slice_gen_draining);
 
   cce_intake u_intake (
-    .clk        (clk),
-    .clk_intake (clk_intake),
-    .rst_n      (core_n),
-    .enable     (enable),
-    .core_run   (core_run),
-    .draining   (draining),
-    .desc_valid (desc_valid),
-    .desc_ready (desc_ready),
-    .desc_data  (desc_data),
-    .cpl_taken  (cpl_taken),
-    .dsc_valid  (dsc_valid),
-    .dsc_data   (dsc_data),
-    .accept     (desc_accept),
-    .busy       (intake_busy)
+    .clk         (clk),
+    .clk_intake  (clk_intake),
+    .rst_n       (core_n),
+    .rst_early_n (core_sync_n),
+    .enable      (enable),
+    .core_run    (core_run),
+    .draining    (draining),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .desc_data   (desc_data),
+    .cpl_taken   (cpl_taken),
+    .dsc_valid   (dsc_valid),
+    .dsc_data    (dsc_data),
+    .accept      (desc_accept),
+    .busy        (intake_busy)
   );
 
   // COMPLETION QUEUE
   cce_cpl_queue u_cpl_queue (
-    .clk       (clk),
-    .clk_data  (clk_data),
-    .scan_en   (scan_en),
-    .rst_n     (core_n),
-    .push      (seq_cpl_valid),
-    .push_data ({seq_cpl_data[63:32], 3'd0, seq_cpl_data[28:0]}),
-    .cpl_valid (cpl_valid),
-    .cpl_ready (cpl_ready),
-    .cpl_data  (cpl_data),
-    .taken     (cpl_taken)
+    .clk         (clk),
+    .clk_data    (clk_data),
+    .scan_en     (scan_en),
+    .rst_n       (core_n),
+    .rst_early_n (core_sync_n),
+    .push        (seq_cpl_valid),
+    .push_data   ({seq_cpl_data[63:32], 3'd0, seq_cpl_data[28:0]}),
+    .cpl_valid   (cpl_valid),
+    .cpl_ready   (cpl_ready),
+    .cpl_data    (cpl_data),
+    .taken       (cpl_taken)
   );
 
   // NOC READ

@@ -78,4 +78,4 @@ files = [
   "rtl/volery_cce.v",
   "tb/volery_cce_tb.sv",
 ]
-plusargs = ["+test=gen_wrap", "+test=reset_overlap"]
+plusargs = ["+test=gen_wrap", "+test=reset_overlap", "+test=reset_edge"]

@@ -103,4 +103,4 @@ built = "build/handoff/*.sdc"
 [[extra_bench]]
 top = "volery_cce_tb"
 files = ["tb/volery_cce_tb.sv"]
-plusargs = ["+test=gen_wrap", "+test=reset_overlap"]
+plusargs = ["+test=gen_wrap", "+test=reset_overlap", "+test=reset_edge"]

@@ -393,6 +393,16 @@ module volery_cce_tb;
   bit [63:0] cpl_last_data;
   longint cpl_ready_low_last;
 
+  // transfers at the pins since the counters' last clear
+  int     pin_descs;
+  int     pin_cpls;
+  longint pin_desc_at;          // cycle of the last of each
+  longint pin_cpl_at;
+  longint desc_valid_from;      // first cycle of the present desc_valid
+  bit     desc_valid_last;
+  longint core_fall_edge;       // first rising edge that finds rst_core_n low
+  bit     core_pin_last;
+
   // expected register values
   int expected_desc_count;
   int expected_cpl_count;
@@ -691,6 +701,14 @@ module volery_cce_tb;
     cpl_wait = 0;
     cpl_last_data = 0;
     cpl_ready_low_last = 0;
+    pin_descs = 0;
+    pin_cpls = 0;
+    pin_desc_at = -1;
+    pin_cpl_at = -1;
+    desc_valid_from = -1;
+    desc_valid_last = 0;
+    core_fall_edge = -1;
+    core_pin_last = 0;
     expected_desc_count = 0;
     expected_cpl_count = 0;
     expected_stale = 0;
@@ -847,6 +865,8 @@ module volery_cce_tb;
       current_gen = 0;
       expected_desc_count = 0;
       expected_cpl_count = 0;
+      pin_descs = 0;
+      pin_cpls = 0;
       expected_stale = 0;
       expected_stale_open = 0;
       expected_error = 0;
@@ -891,6 +911,8 @@ module volery_cce_tb;
       intake_grace = cycle + REACH + 5;
       expected_desc_count = 0;
       expected_cpl_count = 0;
+      pin_descs = 0;
+      pin_cpls = 0;
       expected_stale = 0;
       expected_stale_open = 0;
       expected_error = 0;
@@ -1680,6 +1702,26 @@ module volery_cce_tb;
     endcase
   endtask
 
+  // TRANSFERS AT THE PINS
+  task automatic observe_pins();
+    if (!rst_core_n && core_pin_last)
+      core_fall_edge = cycle;
+    core_pin_last = rst_core_n;
+    if (desc_valid && !desc_valid_last)
+      desc_valid_from = cycle;
+    desc_valid_last = desc_valid;
+    if (full_ignore)
+      return;
+    if (desc_valid && desc_ready) begin
+      pin_descs++;
+      pin_desc_at = cycle;
+    end
+    if (cpl_valid && cpl_ready) begin
+      pin_cpls++;
+      pin_cpl_at = cycle;
+    end
+  endtask
+
   // RESET WINDOWS AND CLOCK PHASE
   task automatic observe_quiet();
     if (!full_ignore && cycle >= phase_check_from && ctrl_phase == phase_last)
@@ -1835,6 +1877,7 @@ module volery_cce_tb;
     observe_completion();
     observe_write_done();
     observe_descriptor();
+    observe_pins();
     observe_credits();
     observe_chunks_open();
     if (ctrl_phase)
@@ -1985,15 +2028,19 @@ module volery_cce_tb;
     return s;
   endfunction
 
-  function automatic bit traffic_done();
-    if (desc_head != desc_tail || desc_valid || cpl_head != cpl_tail)
-      return 0;
+  function automatic bit nothing_owed();
     if (read_queue_head != read_queue_tail || ack_queue_head != ack_queue_tail)
       return 0;
     for (int i = 0; i < 4; i++)
       if (gc_pool_size[i] != 0 || return_pool_size[i] != 0 || controller_head[i] != controller_tail[i])
         return 0;
     return 1;
+  endfunction
+
+  function automatic bit traffic_done();
+    if (desc_head != desc_tail || desc_valid || cpl_head != cpl_tail)
+      return 0;
+    return nothing_owed();
   endfunction
 
   task automatic wait_done(input string what, input int limit);
@@ -2268,6 +2315,110 @@ module volery_cce_tb;
     desc_pause = 0;
     reg_write(REG_CTRL, 1, done_cycle);
     wait_share_state(s[3], 1, 1000);
+    finish_run(1);
+  endtask
+
+  // TRANSFERS AT THE EDGE OF A CORE RESET
+  // A completion waits at a low cpl_ready, or a descriptor waits at desc_pause, and is released so that it first
+  // meets the pins at a given rising edge, counted from the first edge after rst_core_n falls (edge 0 is the
+  // last one before). Every transfer that the pins make must show in DESC_COUNT and CPL_COUNT.
+  task automatic reset_at_edge(input int offset, input bit completion);
+    fork
+      begin
+        wait_cycles(2);
+        core_reset(16);
+      end
+
+      // The bench applies its inputs one falling edge after it works them out, so the release goes in two
+      // falling edges ahead of the rising edge that must see it.
+      begin
+        wait_cycles(offset + 1);
+        if (completion)
+          cpl_mode = 0;
+        else
+          desc_pause = 0;
+      end
+    join
+  endtask
+
+  // A count that fell short at one offset stays short at the offsets after it, so each failure also says how
+  // much of the shortfall is new.
+  task automatic check_pin_counts(input string pass, input int offset, input string outcome, inout int descs_short, inout int cpls_short);
+    bit [31:0] descs;
+    bit [31:0] cpls;
+    reg_read(REG_DESC_COUNT, descs);
+    reg_read(REG_CPL_COUNT, cpls);
+    $display("%s offset %0d: %s, DESC_COUNT %0d and CPL_COUNT %0d against %0d and %0d at the pins", pass, offset, outcome, descs, cpls, pin_descs, pin_cpls);
+    if (descs != pin_descs)
+      fail($sformatf("%s offset %0d: DESC_COUNT reads %0d, but %0d descriptors were accepted at the pins (%0d missed at this offset)", pass, offset, descs, pin_descs, pin_descs - int'(descs) - descs_short));
+    if (cpls != pin_cpls)
+      fail($sformatf("%s offset %0d: CPL_COUNT reads %0d, but %0d completions were taken at the pins (%0d missed at this offset)", pass, offset, cpls, pin_cpls, pin_cpls - int'(cpls) - cpls_short));
+    descs_short = pin_descs - int'(descs);
+    cpls_short = pin_cpls - int'(cpls);
+  endtask
+
+  task automatic run_reset_edge();
+    int     s;
+    int     cpls_at_fall;
+    int     edge_seen;
+    int     descs_short;
+    int     cpls_short;
+    longint limit;
+    string  outcome;
+    descs_short = 0;
+    cpls_short = 0;
+    gc_delay = 10;
+    ld_delay = 10;
+    bring_up();
+
+    // completions
+    for (int k = 0; k < 10; k++) begin
+      cpl_mode = 2;
+      s = add_share(1, 1 + k % 4);
+      wait_share_state(s, 1, 300);
+      limit = cycle + 400;
+      while (share_cpl_seen[s] < 0 && cycle < limit)
+        wait_cycles(1);
+      wait_cycles(10);
+      if (share_cpl_seen[s] < 0 || !cpl_valid || !nothing_owed())
+        fail($sformatf("completion offset %0d: the completion is not waiting alone at the port", k));
+      cpls_at_fall = pin_cpls;
+      reset_at_edge(k, 1);
+      wait_done($sformatf("the traffic after the core reset at completion offset %0d", k), 1000);
+      wait_cycles(20);
+      edge_seen = int'(cpl_ready_low_last + 2 - core_fall_edge);
+      if (edge_seen != k)
+        fail($sformatf("completion offset %0d: cpl_ready first high at edge %0d", k, edge_seen));
+      if (pin_cpls != cpls_at_fall)
+        outcome = $sformatf("taken at edge %0d", pin_cpl_at + 1 - core_fall_edge);
+      else
+        outcome = "dropped by the reset";
+      check_pin_counts("completion", k, outcome, descs_short, cpls_short);
+    end
+
+    // descriptors
+    cpl_mode = 0;
+    for (int k = 0; k < 10; k++) begin
+      desc_pause = 1;
+      s = add_share(1, 5 + k % 4);
+      limit = cycle + 400;
+      while (!desc_ready && cycle < limit)
+        wait_cycles(1);
+      reset_at_edge(k, 0);
+      wait_done($sformatf("the traffic after the core reset at descriptor offset %0d", k), 1000);
+      wait_cycles(20);
+      if (!desc_ready_at[core_fall_edge])
+        fail($sformatf("descriptor offset %0d: desc_ready low when rst_core_n fell", k));
+      edge_seen = int'(desc_valid_from + 1 - core_fall_edge);
+      if (edge_seen != k)
+        fail($sformatf("descriptor offset %0d: desc_valid first high at edge %0d", k, edge_seen));
+      outcome = $sformatf("accepted at edge %0d", pin_desc_at + 1 - core_fall_edge);
+      if (share_state[s] == 3)
+        outcome = {outcome, " and dropped"};
+      else
+        outcome = {outcome, " and completed"};
+      check_pin_counts("descriptor", k, outcome, descs_short, cpls_short);
+    end
     finish_run(1);
   endtask
 
@@ -3481,6 +3632,7 @@ module volery_cce_tb;
       "errors":       run_errors();
       "gen_wrap":     run_gen_wrap();
       "reset_overlap": run_reset_overlap();
+      "reset_edge":   run_reset_edge();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");

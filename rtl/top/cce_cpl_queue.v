@@ -4,6 +4,7 @@ module cce_cpl_queue (
   input  wire        clk_data,
   input  wire        scan_en,
   input  wire        rst_n,
+  input  wire        rst_early_n,
   input  wire        push,
   input  wire [63:0] push_data,
   output reg         cpl_valid,
@@ -23,6 +24,8 @@ module cce_cpl_queue (
   wire load = !cpl_valid | cpl_ready;
 
   // NEXT STATE FOR BOTH VALUES OF THE READY
+  // cpl_valid falls with the reset synchronizer's output, one cycle ahead of the reset of taken, so that every
+  // completion taken at the pins reaches CPL_COUNT.
   // cpl_ready arrives late from the west edge, so it only picks one of these sets in the last multiplexer. The
   // sets are kept as nets, because synthesis takes every input as early and would fold the ready back into them.
   wire       head_last = head == 4'd14;
@@ -33,14 +36,14 @@ module cce_cpl_queue (
   (* keep *) wire [3:0] ready_head = (ready_pop & head_last) ? 4'd0 : head + {3'd0, ready_pop};
   (* keep *) wire [3:0] ready_tail = (ready_store & tail_last) ? 4'd0 : tail + {3'd0, ready_store};
   (* keep *) wire [3:0] ready_count = count + {3'd0, ready_store} - {3'd0, ready_pop};
-  (* keep *) wire       ready_valid = push | !ring_empty;
+  (* keep *) wire       ready_valid = rst_early_n & (push | !ring_empty);
 
   (* keep *) wire       stall_pop = !cpl_valid & !ring_empty;
   (* keep *) wire       stall_store = push & (cpl_valid | !ring_empty);
   (* keep *) wire [3:0] stall_head = (stall_pop & head_last) ? 4'd0 : head + {3'd0, stall_pop};
   (* keep *) wire [3:0] stall_tail = (stall_store & tail_last) ? 4'd0 : tail + {3'd0, stall_store};
   (* keep *) wire [3:0] stall_count = count + {3'd0, stall_store} - {3'd0, stall_pop};
-  (* keep *) wire       stall_valid = cpl_valid | push | !ring_empty;
+  (* keep *) wire       stall_valid = rst_early_n & (cpl_valid | push | !ring_empty);
 
   // RING
   always @(posedge clk) begin

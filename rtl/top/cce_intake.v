@@ -3,6 +3,7 @@ module cce_intake (
   input  wire         clk,
   input  wire         clk_intake,
   input  wire         rst_n,
+  input  wire         rst_early_n,
   input  wire         enable,
   input  wire         core_run,
   input  wire         draining,
@@ -30,6 +31,8 @@ module cce_intake (
   assign busy = (credits != 5'd16) | dsc_valid;
 
   // CREDITS AND READY
+  // desc_ready falls with the synchronizer's output, one cycle ahead of the reset of the registers behind it, so
+  // that a descriptor accepted at the pins always reaches dsc_valid and DESC_COUNT.
   always @(posedge clk) begin
     if (!rst_n) begin
       credits <= 5'd16;
@@ -38,7 +41,7 @@ module cce_intake (
     end else begin
       credits <= credits_next;
       dsc_valid <= accept;
-      desc_ready <= enable & core_run & !draining & credit_left;
+      desc_ready <= rst_early_n & enable & core_run & !draining & credit_left;
     end
   end
 
