@@ -162,7 +162,7 @@ ports                               clock         input max    input min    outp
 `desc_`, `cpl_`                     `clk_core`    400 ps       0            400 ps        0
 `ctrl_phase`                        `clk_core`                              400 ps        0
 `axil_`                             `clk_ctrl`    800 ps       0            800 ps        0
-`scan_mode`, `scan_en`, `scan_in`,  `clk_core`    400 ps       0            400 ps        0
+`scan_mode`, `scan_in`,            `clk_core`    400 ps       0            400 ps        0
 `scan_out`, in functional mode
 every port but the resets, shift    `clk_scan`    5 ns         0            5 ns          0
 =================================== ============= ============ ============ ============= =============
@@ -173,7 +173,8 @@ every port but the resets, shift    `clk_scan`    5 ns         0            5 ns
   and its hold must be met with no delay outside the block.
 - The `axil_` budgets count from the control clock's rising edge, that is from the core edges that `ctrl_phase`
   marks, against a period of 1,778 ps.
-- In the functional mode `scan_en` is held at 0, so a scan input reaches no register, and the setup paths from
+- `scan_en` is timed in shift alone, to every scan flip-flop and every clock gate's test enable. In the
+  functional mode it is held at 0 and has no budget, so a scan input reaches no register, and the setup paths from
   `scan_in` are false. That exception has its own constraint file in the hand-off, with its proof run by
   `make scan-inputs`. Hold from `scan_in` is still checked.
 

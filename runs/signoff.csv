@@ -7,18 +7,18 @@ cce_seq,bench_share_cycles,1094
 cce_seq,bench_store_bytes_per_cycle,64
 cce_seq,bench_workload_from_ns,1566
 cce_seq,bench_workload_to_ns,3386.6
-cce_seq,cell_area_um2,6621.49
+cce_seq,cell_area_um2,6621.38
 cce_seq,core_area_um2,12207.6
 cce_seq,die_area_um2,12904.9
 cce_seq,excepted_endpoints,0
-cce_seq,exceptions,2
-cce_seq,hold_slack_ns,0.009558
+cce_seq,exceptions,1
+cce_seq,hold_slack_ns,0.009166
 cce_seq,period_ns,0.889
-cce_seq,power_mw,25.8889
-cce_seq,setup_slack_ns,0.000365
+cce_seq,power_mw,25.8894
+cce_seq,setup_slack_ns,0.001715
 cce_seq,synth_cells,38746
-cce_seq,timed_endpoints,36632
-cce_seq,wire_length_um,350787
+cce_seq,timed_endpoints,45863
+cce_seq,wire_length_um,350794
 cce_slice,bench_gc_to_load_cycles,13
 cce_slice,bench_idle_from_ns,227.1
 cce_slice,bench_idle_to_ns,2894.1
@@ -27,18 +27,18 @@ cce_slice,bench_share_cycles,1094
 cce_slice,bench_store_bytes_per_cycle,64
 cce_slice,bench_workload_from_ns,1566
 cce_slice,bench_workload_to_ns,3386.6
-cce_slice,cell_area_um2,2527.85
+cce_slice,cell_area_um2,2527.95
 cce_slice,core_area_um2,6225.25
 cce_slice,die_area_um2,6721.44
 cce_slice,excepted_endpoints,0
-cce_slice,exceptions,2
-cce_slice,hold_slack_ns,0.005155
+cce_slice,exceptions,1
+cce_slice,hold_slack_ns,0.004846
 cce_slice,period_ns,0.889
-cce_slice,power_mw,31.9589
-cce_slice,setup_slack_ns,0.017677
+cce_slice,power_mw,31.963
+cce_slice,setup_slack_ns,0.016802
 cce_slice,synth_cells,10515
-cce_slice,timed_endpoints,18858
-cce_slice,wire_length_um,140527
+cce_slice,timed_endpoints,23405
+cce_slice,wire_length_um,140510
 volery_cce,bench_gc_to_load_cycles,13
 volery_cce,bench_idle_from_ns,227.1
 volery_cce,bench_idle_to_ns,2894.1

@@ -23,6 +23,14 @@ foreach mode {func shift} {
                 lappend cells - - -
             }
         }
+        foreach check {scan_en_setup scan_en_hold} {
+            if {[regexp -line "^figure $check (\\S+) " $text -> worst]} {
+                lappend cells [expr {$worst eq "none" ? "no path" : [format %.1f $worst]}]
+            } else {
+                lappend cells -
+                if {$mode eq "shift"} { lappend faults "$path has no $check figure" }
+            }
+        }
         if {$verdict ne "PASS"} { lappend faults "$mode $corner: $verdict" }
         lappend rows [concat $mode $corner $cells [list $verdict]]
     }
@@ -30,8 +38,8 @@ foreach mode {func shift} {
 
 # SUMMARY TABLE
 set channel [open $out_dir/summary.md w]
-puts $channel "| mode | corner | setup WNS (ps) | setup TNS (ps) | setup violations | hold WNS (ps) | hold TNS (ps) | hold violations | verdict |"
-puts $channel "|---|---|---|---|---|---|---|---|---|"
+puts $channel "| mode | corner | setup WNS (ps) | setup TNS (ps) | setup violations | hold WNS (ps) | hold TNS (ps) | hold violations | scan_en setup (ps) | scan_en hold (ps) | verdict |"
+puts $channel "|---|---|---|---|---|---|---|---|---|---|---|"
 foreach row $rows {
     puts $channel "| [join $row { | }] |"
 }

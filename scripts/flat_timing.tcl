@@ -45,6 +45,26 @@ if {[catch {
         report_checks -path_delay $side -group_path_count 3 -sort_by_slack -format full_clock_expanded \
             -fields {fanout capacitance slew} -digits 1 > $out_dir/$name.$check.rpt
     }
+
+    # SCAN ENABLE
+    # scan_en is timed in shift alone, where it must reach every scan flip-flop and clock gate test enable.
+    if {$mode eq "shift"} {
+        set scan_enable [get_ports scan_en]
+        foreach side {max min} check {setup hold} {
+            set path_end [lindex [find_timing_paths -from $scan_enable -path_delay $side \
+                -group_path_count 1 -endpoint_path_count 1] 0]
+            if {$path_end eq ""} {
+                say "scan_en $check: no path"
+                dict set figures scan_en_$check [list none 0 0]
+                continue
+            }
+            set worst [sta::time_sta_ui [$path_end slack]]
+            say [format "scan_en %s: worst %.1f ps at %s" $check $worst [get_full_name [$path_end pin]]]
+            dict set figures scan_en_$check [list $worst 0 0]
+            report_checks -from $scan_enable -path_delay $side -format full_clock_expanded \
+                -fields {fanout capacitance slew} -digits 1 > $out_dir/$name.scan_en_$check.rpt
+        }
+    }
 } message]} {
     say "flat timing $mode $corner: cannot run: $message"
     set verdict "CANNOT RUN"
@@ -52,7 +72,12 @@ if {[catch {
     set negative {}
     if {[info exists figures]} {
         dict for {check values} $figures {
-            if {[lindex $values 0] < 0} { lappend negative "$check WNS [format %.1f [lindex $values 0]] ps" }
+            set worst [lindex $values 0]
+            if {$worst eq "none"} {
+                lappend negative "[string map {scan_en_ {scan_en has no }} $check] path"
+            } elseif {$worst < 0} {
+                lappend negative "$check WNS [format %.1f $worst] ps"
+            }
         }
     }
     if {[llength $faults]} {

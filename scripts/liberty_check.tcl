@@ -198,7 +198,7 @@ if {[catch {
     # NETLIST
     # The level's functional constraints, with its scan-input exceptions where it has them, are read as the
     # views read them, without driving cells and port budgets. A zero delay at every port takes the budgets'
-    # place.
+    # place, and scan_en is left free, as in the views.
     read_verilog $netlist
     link_design $level
     set dropped {set_driving_cell set_input_delay set_output_delay}
@@ -212,6 +212,7 @@ if {[catch {
         rename $command {}
         rename sdc_$command $command
     }
+    unset_case_analysis [get_ports scan_en]
 
     # The core clock reaches the control domain through its gate, as in the model. With the control clock
     # generated, the setup figures of its captures came out one core cycle off, and OpenSTA's latency report

@@ -40,6 +40,10 @@ set_case_analysis 0 [get_ports scan_en]
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 }
+# The scan enable's hold is repaired with the rest, with its case analysis lifted and its setup set aside, as in
+# the repair stage.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning
 
@@ -75,6 +79,8 @@ foreach corner {fast typical slow} {
     }
 }
 set_platform_dont_use
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 puts "eco: $mended hold endpoints under the margin took a buffer of their own, $kept were left for lack of setup slack"
 
 # LEGALIZATION

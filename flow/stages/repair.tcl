@@ -87,9 +87,16 @@ estimate_parasitics -placement
 # reads 4 to 6 ps worse than alone. The hold buffers are barred elsewhere and freed for this step only.
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
+# scan_en is timed in shift alone, where its input counts from the mean clock arrival with no delay, as in these
+# constraints. Its case analysis is lifted so that its hold is repaired too, and its setup, which shift times
+# against 5 ns, is set aside here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 set_platform_dont_use
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

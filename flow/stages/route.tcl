@@ -24,9 +24,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
+# The scan enable's hold is repaired with the rest, with its case analysis lifted and its setup set aside, as in
+# the repair stage.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 set_platform_dont_use
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt

@@ -108,19 +108,18 @@ foreach inst [$block getInsts] {
 # hold, 3 ps above the ECO's hold margin for the detailed route that follows (the seventh layout's ECO route
 # took up to 1.7 ps). On the slice's ninth layout, before its ECO, this took 763 of 1,071 hold buffers to a
 # smaller cell, from 109.3 to 78.2 um2, with every corner's worst hold slack unchanged.
+# The scan enable stays free from here to the second trim (free_scan_enable).
 set trim_floor [expr {$::env(HOLD_MARGIN) + 3.0}]
+free_scan_enable
 trim_stage_hold $trim_floor routed
 
 # SLEW
-# The nets were sized on estimated wires before routing. The scan enable's case analysis is lifted here too,
-# as in the repair stage, because its net is held to the Liberty slew limit in every mode.
+# The nets were sized on estimated wires before routing.
 global_route -start_incremental
 set_platform_dont_use
 # The margin below the limit covers the detailed route that follows, which made 56 new slew misses on the
 # second layout.
-unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
 
 # SETUP AND HOLD
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(SETUP_MARGIN)} {
@@ -175,6 +174,7 @@ puts "eco: $mended hold buffers at single endpoints"
 # The buffers that this stage's repair and mend added are trimmed too, to the same floor. Their new nets carry
 # no parasitics yet, which reads their hold early, on the safe side.
 trim_stage_hold $trim_floor repaired
+hold_scan_enable
 
 # LEGALIZATION
 # Cells that the repair left alone are locked while the new and resized cells are legalized. The strips and

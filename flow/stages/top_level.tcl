@@ -61,6 +61,20 @@ proc shift_data_pins {} {
     return $pins
 }
 
+# SCAN ENABLE
+# scan_en is timed in shift alone, where its input counts from the mean clock arrival with no delay, as the
+# functional constraints count it. Its case analysis is lifted wherever hold is repaired or trimmed, so that its
+# hold is kept too, and its setup, which shift times against 5 ns, is set aside meanwhile.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+    unset_path_exceptions -setup -from [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # HOLD REPAIR
 # Hold repair keeps off the nets of late inputs (late_input_nets). With shifts_later, it also leaves the shift
 # paths from register to register to a later stage: their slack is set by the skew between neighbouring

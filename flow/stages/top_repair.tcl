@@ -105,7 +105,9 @@ estimate_parasitics -placement
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 unset_dont_use [get_lib_cells $hold_cells]
+free_scan_enable
 repair_top_hold 1 -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 40
+hold_scan_enable
 set_platform_dont_use
 detailed_placement -max_displacement $hold_displacement
 check_placement -verbose

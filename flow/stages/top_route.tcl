@@ -33,8 +33,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 estimate_parasitics -global_routing
 # The scan shift paths take their first hold repair here, on the balanced tree.
 unset_dont_use [get_lib_cells $hold_cells]
+free_scan_enable
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -repair_tns 100 \
     -max_buffer_percent 40
+hold_scan_enable
 set_platform_dont_use
 global_route -start_incremental
 detailed_placement -max_displacement $hold_displacement

@@ -18,6 +18,7 @@ set slew_file $dir/input_slews_$tag.txt
 if {$::env(VIEW_PASS) eq "slew"} {
     set ::clock_tree_built 1
     read_mode_sdc func
+    unset_case_analysis [get_ports scan_en]
     set_propagated_clock [all_clocks]
     read_spef $build_dir/final.spef
     sta::worst_slack_cmd max
@@ -51,6 +52,9 @@ foreach command $dropped {
     rename $command {}
     rename sdc_$command $command
 }
+# scan_en is timed in shift alone, so its case analysis is lifted and the view carries its checks for the
+# chip's shift mode.
+unset_case_analysis [get_ports scan_en]
 view_input_slews $slew_file
 
 # write_timing_model gives arcs only to clocks defined at a port of the block, so the AXI4-Lite ports would

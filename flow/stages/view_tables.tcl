@@ -28,8 +28,10 @@
 # Both measurements time every port against the clock port with zero delay outside, as the model is written.
 
 # The input slews of the setup and hold tables, in ps. They reach from below the partitions' own driving
-# cell (about 13 ps) to beyond the slowest input that a top has given them (234 ps at SS).
-set view_check_slews {8 16 32 64 128 256}
+# cell (about 13 ps) to beyond the slowest input that a top has given them (234 ps at SS). Between 32 and
+# 160 ps they stand at most 48 ps apart, because linear interpolation between points at 64 and 128 ps missed
+# the netlists by up to 0.96 ps at 96 ps.
+set view_check_slews {8 16 32 48 80 112 160 256}
 
 proc view_file_text {path} {
     set channel [open $path]

@@ -24,6 +24,7 @@ set slew_file $dir/input_slews_$tag.txt
 if {$::env(VIEW_PASS) eq "slew"} {
     set ::clock_tree_built 1
     read_mode_sdc func
+    unset_case_analysis [get_ports scan_en]
     set_driving_cell -lib_cell $tap_buffer -pin Y [get_ports clk]
     set_propagated_clock [all_clocks]
     read_spef $build_dir/final.spef
@@ -52,6 +53,9 @@ set ::clock_tree_built 1
 read_mode_sdc func
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+# scan_en is timed in shift alone, so its case analysis is lifted and the view carries its checks for the
+# chip's shift mode.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 view_input_slews $slew_file
 

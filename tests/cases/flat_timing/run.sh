@@ -36,5 +36,9 @@ run_case no_clock "no setup paths" FLAT_SDC=$cases/no_clock.sdc
 # SETUP MISSED
 run_case uncertainty_raised "FAIL, setup WNS -" FLAT_EDIT=$cases/uncertainty_raised.tcl
 
+# SCAN ENABLE CONSTANT
+# Held by case analysis, scan_en times no path in shift.
+run_case scan_en_constant "scan_en has no setup path" FLAT_MODE=shift FLAT_EDIT=$cases/scan_en_constant.tcl
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
