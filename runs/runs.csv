@@ -117,3 +117,7 @@ layout-9,volery_cce,routed,0ccef2e,-27.1,-37.2,-27.5,,,27171,3580,stages up to r
 layout-9,volery_cce,eco,0ccef2e,,,5.0,,,,3495.7,ECO hold trim to 8 ps on extracted wires: 2838 of 3335 hold buffers to a smaller HB cell (340.4 to 232.0 um2) and 331 more after the ECO's repair (269.9 to 255.7 um2); each corner's worst hold unchanged by both trims
 layout-9,volery_cce,final,0ccef2e,0.0,0.0,3.2,,,407379,14448,setup 0.0 ps on the lockup latch that borrows; hold +4.6 ps at SS; hold buffers 7.33% of the top's standard-cell area with the 73 endpoint buffers counted (make figures)
 layout-9,volery_cce,signoff,a3f953c,0.0,,3.2,,,,3327.1,SIGNOFF PASS (30 checks) with the slice's layout-9 and the sequencer's layout-4 rebuilt at 0ccef2e (each SIGNOFF PASS again, 28 checks); IR 1.19%; flat timing passes in both modes at SS and FF
+layout-10,cce_slice,final,80d88d0,14.4,0.0,4.8,,,91682,4747,scan_en hold repaired with the rest in the repair and route and ECO stages (+39.9 ps at FF in shift on the final wires); views tabled at 8 slews; cells and area count fill
+layout-10,cce_slice,signoff,80d88d0,16.8,,4.8,,,,2528.0,SIGNOFF PASS (28 checks) with scan_en timed in shift; 23405 timed endpoints (18858 before)
+layout-5,cce_seq,final,80d88d0,1.7,0.0,9.2,,,216798,11469,scan_en hold repaired with the rest in the repair and route and ECO stages; cells and area count fill
+layout-5,cce_seq,signoff,80d88d0,1.7,,9.2,,,,6621.4,SIGNOFF PASS (28 checks) with scan_en timed in shift

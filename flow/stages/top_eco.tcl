@@ -136,37 +136,44 @@ repair_top_hold 0 -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning -max_buffe
 # data inputs ended at -0.6 ps. The mend therefore works to the margin.
 set hold_master [string range [lindex $hold_cells 0] 0 end-1][main_flavour]
 set mend_setup_floor 35
-set mend_rounds 4
 set mended 0
-set kept {}
-# The pins are named before any buffer goes in, since an insertion leaves the timer's paths stale.
-for {set round 0} {$round < $mend_rounds} {incr round} {
-    set pins {}
-    foreach corner {fast typical slow} {
-        foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 400 \
-                -slack_max [expr {$::env(HOLD_MARGIN) - 0.01}]] {
-            set pin [$path_end pin]
-            if {[$pin is_top_level_port]} continue
-            set name [get_full_name $pin]
-            if {$name in $pins} continue
-            if {[get_property $pin slack_max] < $mend_setup_floor} {
-                if {$name ni $kept} { lappend kept $name }
-                continue
+
+# The pins are named before any buffer goes in, since an insertion leaves the timer's paths stale. Returns the
+# endpoints left for lack of setup slack.
+proc mend_hold_endpoints {floor rounds} {
+    global hold_master mend_setup_floor mended dbu
+    set kept {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set pins {}
+        foreach corner {fast typical slow} {
+            foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 400 \
+                    -slack_max [expr {$floor - 0.01}]] {
+                set pin [$path_end pin]
+                if {[$pin is_top_level_port]} continue
+                set name [get_full_name $pin]
+                if {$name in $pins} continue
+                if {[get_property $pin slack_max] < $mend_setup_floor} {
+                    if {$name ni $kept} { lappend kept $name }
+                    continue
+                }
+                lappend pins $name
             }
-            lappend pins $name
         }
+        if {![llength $pins]} break
+        foreach name $pins {
+            set pin [get_pins $name]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell $hold_master -load_pins [list $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+            incr mended
+        }
+        puts "eco: round $round put a hold buffer at [llength $pins] endpoints"
     }
-    if {![llength $pins]} break
-    foreach name $pins {
-        set pin [get_pins $name]
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell $hold_master -load_pins [list $pin] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
-        incr mended
-    }
-    puts "eco: round $round put a hold buffer at [llength $pins] endpoints"
+    return $kept
 }
+
+set kept [mend_hold_endpoints $::env(HOLD_MARGIN) 4]
 puts "eco: [llength $kept] hold endpoints were left for lack of setup slack: [join $kept]"
 set_platform_dont_use
 puts "eco: $mended hold buffers at single endpoints"
@@ -179,48 +186,96 @@ hold_scan_enable
 # LEGALIZATION
 # Cells that the repair left alone are locked while the new and resized cells are legalized. The strips and
 # channels leave few free sites beside the pins, so a new cell may move as far as in the repair stage.
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        lappend moved $inst
-        continue
+proc legalize_changed {cells_before} {
+    set block [ord::get_db_block]
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            lappend moved $inst
+            continue
+        }
+        lassign [dict get $cells_before $name] master location status
+        if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+            lappend moved $inst
+        } elseif {$status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
-    lassign [dict get $cells_before $name] master location status
-    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-        lappend moved $inst
-    } elseif {$status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    detailed_placement -max_displacement {2000 400}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED" &&
+            [lindex [dict get $cells_before $name] 2] eq "PLACED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
+    check_placement -verbose
+    global_connect
+    return $moved
 }
-detailed_placement -max_displacement {2000 400}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED" &&
-        [lindex [dict get $cells_before $name] 2] eq "PLACED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-global_connect
 
 # REROUTE
 # Every signal wire is removed and the top is routed again in detail on the updated guides, as the
 # partitions' repair after routing does, because this router does not keep the wires of untouched nets.
-if {[llength $moved]} {
-    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+proc reroute_signals {label} {
+    global build_dir
+    set block [ord::get_db_block]
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$label.rpt
     set rewired 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
         incr rewired
     }
-    puts "eco: [llength $moved] new or resized cells, $rewired nets routed again"
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -output_maze $build_dir/eco_maze.log \
+    detailed_route -output_drc $build_dir/reports/${label}_drc.rpt -output_maze $build_dir/${label}_maze.log \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    return $rewired
+}
+
+set moved [legalize_changed $cells_before]
+if {[llength $moved]} {
+    set rewired [reroute_signals eco]
+    puts "eco: [llength $moved] new or resized cells, $rewired nets routed again"
 } else {
     puts "eco: nothing to repair"
 }
+
+# HOLD AFTER THE REROUTE
+# repair_design buffers some nets again under their own names, and those keep the parasitics extracted before
+# the ECO until the top is extracted again. On the tenth layout a BUFx2 placed beside cpl_data_reg[10] took its
+# QN net from 19.8 to 5.0 fF, which the ECO still read at 19.8 fF, and the scan data pin that the net drives
+# (noc_wr_data_reg[215]/SI) came out of the reroute at -13.7 ps of hold at FF. The rerouted top is therefore
+# extracted again, and each endpoint under 2 ps, the most that a reroute took from an endpoint on earlier
+# layouts, takes a buffer of its own before the top is routed once more.
+proc worst_holds {} {
+    lmap scene {fast typical slow} {
+        format %.2f [get_property [lindex [find_timing_paths -path_delay min -scenes $scene] 0] slack]
+    }
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_check.spef
+read_routed_timing $build_dir/eco_check.spef {slow typical fast}
+free_scan_enable
+puts "eco: worst hold after the reroute at FF, TT and SS: [join [worst_holds] {, }] ps"
+set cells_rerouted [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_rerouted [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set mended_before $mended
+if {[tcl::mathfunc::min {*}[worst_holds]] < 2.0} {
+    global_route -start_incremental
+    unset_dont_use [get_lib_cells $hold_cells]
+    set late_kept [mend_hold_endpoints 2.0 2]
+    set_platform_dont_use
+    puts "eco: [expr {$mended - $mended_before}] hold buffers at endpoints after the reroute,\
+        [llength $late_kept] left for lack of setup slack: [join $late_kept]"
+    set moved [concat $moved [legalize_changed $cells_rerouted]]
+    set rewired [reroute_signals eco_mend]
+    puts "eco: $rewired nets routed again after the mend"
+}
+hold_scan_enable
 
 # ADDED AREA
 set cell_area 0.0

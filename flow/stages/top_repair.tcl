@@ -33,6 +33,44 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_platform_dont_use
 
+# SCAN ENABLE TREE
+# Left to the repair below, scan_en became one chain of 89 BUFx6f across the die on the tenth layout, 3.35 ns at
+# SS from its pin to slice 3, which with the slice's own 1.7 ns missed shift setup by 361.7 ps. Its loads are
+# therefore first grouped by place into a grid of 8 by 4 regions, each behind a buffer at the middle of its
+# loads, so that the repair buffers a star of short nets and not one net that spans the die.
+set tree_block [ord::get_db_block]
+set tree_net [[$tree_block findBTerm scan_en] getNet]
+set tree_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set die [$tree_block getDieArea]
+set columns 8
+set rows 4
+set regions [dict create]
+foreach iterm [$tree_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set column [expr {min($columns - 1, max(0, ($x - [$die xMin]) * $columns / [$die dx]))}]
+    set row [expr {min($rows - 1, max(0, ($y - [$die yMin]) * $rows / [$die dy]))}]
+    dict lappend regions [list $column $row] [list $iterm $x $y]
+}
+set tree_buffers 0
+dict for {region loads} $regions {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
+    set buffer [odb::dbInst_create $tree_block $tree_master scan_enable_tree_$tree_buffers]
+    set branch [odb::dbNet_create $tree_block scan_enable_tree_${tree_buffers}_net]
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $tree_net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr tree_buffers
+}
+puts "repair: scan_en reaches its loads through $tree_buffers region buffers"
+estimate_parasitics -placement
+
 # SCAN ENABLE
 # The scan enable is held constant in both modes, so repair would leave its net unbuffered across every scan
 # flop and clock gate, yet its slew is held to the Liberty limit all the same. Its case analysis is lifted
