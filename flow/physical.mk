@@ -184,7 +184,7 @@ TOP_ECO_SETTINGS := SETUP_MARGIN=5 HOLD_MARGIN=5 ROUTE_ITERATIONS=64
 STAGE_SCRIPTS_top_repair := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_repair.tcl)
 STAGE_SCRIPTS_top_balance := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl balance.tcl top_balance.tcl)
 STAGE_SCRIPTS_top_route := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_route.tcl)
-STAGE_SCRIPTS_top_eco := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_eco.tcl)
+STAGE_SCRIPTS_top_eco := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_eco.tcl top_eco_hold.tcl top_reroute.tcl)
 STAGE_SCRIPTS_top_final := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_finish.tcl \
 	stream.py merge.py)
 STAGE_SCRIPTS_top_views := $(addprefix flow/stages/,load.tcl top_level.tcl view_tables.tcl top_views.tcl)
@@ -215,7 +215,9 @@ eco-volery_cce: route-volery_cce
 	@flow/stage.sh volery_cce eco \
 		"$(BUILD)/volery_cce/routed.odb $(TOP_VIEWS) $(wildcard constraints/volery_cce.func*.sdc) $(call scripts,top_eco,volery_cce)" \
 		"$(BUILD)/volery_cce/eco.odb" "$(TOP_ECO_SETTINGS)" \
-		"$(OPENROAD) flow/stages/top_eco.tcl"
+		"$(OPENROAD) flow/stages/top_eco.tcl && \
+		for role in slow typical fast; do ECO_PASS=check ECO_ROLE=\$$role $(OPENROAD) flow/stages/top_eco_hold.tcl || exit 1; done && \
+		ECO_PASS=mend $(OPENROAD) flow/stages/top_eco_hold.tcl"
 
 # The streamed top holds an empty cell for each partition, which the merge fills from the partition's GDS.
 final-volery_cce: eco-volery_cce $(addprefix final-,$(PARTITIONS))

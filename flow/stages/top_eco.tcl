@@ -2,6 +2,7 @@ source flow/stages/load.tcl
 source flow/stages/report.tcl
 source flow/stages/arrival.tcl
 source flow/stages/top_level.tcl
+source flow/stages/top_reroute.tcl
 
 # HOLD BUFFER TRIM
 # The route stage repairs hold on global routes, where the top's eighth layout placed 2,000 hold buffers.
@@ -183,56 +184,7 @@ puts "eco: $mended hold buffers at single endpoints"
 trim_stage_hold $trim_floor repaired
 hold_scan_enable
 
-# LEGALIZATION
-# Cells that the repair left alone are locked while the new and resized cells are legalized. The strips and
-# channels leave few free sites beside the pins, so a new cell may move as far as in the repair stage.
-proc legalize_changed {cells_before} {
-    set block [ord::get_db_block]
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} {
-            lappend moved $inst
-            continue
-        }
-        lassign [dict get $cells_before $name] master location status
-        if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-            lappend moved $inst
-        } elseif {$status eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement -max_displacement {2000 400}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED" &&
-            [lindex [dict get $cells_before $name] 2] eq "PLACED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
-    global_connect
-    return $moved
-}
-
-# REROUTE
-# Every signal wire is removed and the top is routed again in detail on the updated guides, as the
-# partitions' repair after routing does, because this router does not keep the wires of untouched nets.
-proc reroute_signals {label} {
-    global build_dir
-    set block [ord::get_db_block]
-    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$label.rpt
-    set rewired 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-    }
-    detailed_route -output_drc $build_dir/reports/${label}_drc.rpt -output_maze $build_dir/${label}_maze.log \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    return $rewired
-}
-
+# LEGALIZATION AND REROUTE
 set moved [legalize_changed $cells_before]
 if {[llength $moved]} {
     set rewired [reroute_signals eco]
@@ -241,41 +193,12 @@ if {[llength $moved]} {
     puts "eco: nothing to repair"
 }
 
-# HOLD AFTER THE REROUTE
-# repair_design buffers some nets again under their own names, and those keep the parasitics extracted before
-# the ECO until the top is extracted again. On the tenth layout a BUFx2 placed beside cpl_data_reg[10] took its
-# QN net from 19.8 to 5.0 fF, which the ECO still read at 19.8 fF, and the scan data pin that the net drives
-# (noc_wr_data_reg[215]/SI) came out of the reroute at -13.7 ps of hold at FF. The rerouted top is therefore
-# extracted again, and each endpoint under 2 ps, the most that a reroute took from an endpoint on earlier
-# layouts, takes a buffer of its own before the top is routed once more.
-proc worst_holds {} {
-    lmap scene {fast typical slow} {
-        format %.2f [get_property [lindex [find_timing_paths -path_delay min -scenes $scene] 0] slack]
-    }
-}
-
+# EXTRACTION FOR THE HOLD CHECK
+# The rerouted top is extracted again for the hold check that follows in a session for each corner
+# (flow/stages/top_eco_hold.tcl).
+file delete -force $build_dir/reports/eco.late_hold_pins.txt
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_check.spef
-read_routed_timing $build_dir/eco_check.spef {slow typical fast}
-free_scan_enable
-puts "eco: worst hold after the reroute at FF, TT and SS: [join [worst_holds] {, }] ps"
-set cells_rerouted [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_rerouted [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set mended_before $mended
-if {[tcl::mathfunc::min {*}[worst_holds]] < 2.0} {
-    global_route -start_incremental
-    unset_dont_use [get_lib_cells $hold_cells]
-    set late_kept [mend_hold_endpoints 2.0 2]
-    set_platform_dont_use
-    puts "eco: [expr {$mended - $mended_before}] hold buffers at endpoints after the reroute,\
-        [llength $late_kept] left for lack of setup slack: [join $late_kept]"
-    set moved [concat $moved [legalize_changed $cells_rerouted]]
-    set rewired [reroute_signals eco_mend]
-    puts "eco: $rewired nets routed again after the mend"
-}
-hold_scan_enable
 
 # ADDED AREA
 set cell_area 0.0
