@@ -45,6 +45,13 @@ from = ["rst_core_n", "rst_ctrl_n", "rst_full_n"]
 modes = ["func"]
 reason = "the three reset pins are asynchronous and each passes a two-stage synchronizer on the free-running core clock"
 
+# In shift, with scan_en free, the synchronizers' first stages take the reset pins at D as well.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n", "rst_full_n"]
+modes = ["shift"]
+reason = "in shift the three reset pins stay asynchronous, bounded by set_max_delay with no hold check, and each still passes its two-stage synchronizer on the scan clock"
+
 # FUNCTIONAL-MODE SCAN INPUTS
 # Their setup paths are false in the functional mode (constraints/volery_cce.func_scan.sdc), which makes them
 # asynchronous inputs to sign-off.
