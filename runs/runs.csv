@@ -121,3 +121,4 @@ layout-10,cce_slice,final,80d88d0,14.4,0.0,4.8,,,91682,4747,scan_en hold repaire
 layout-10,cce_slice,signoff,80d88d0,16.8,,4.8,,,,2528.0,SIGNOFF PASS (28 checks) with scan_en timed in shift; 23405 timed endpoints (18858 before)
 layout-5,cce_seq,final,80d88d0,1.7,0.0,9.2,,,216798,11469,scan_en hold repaired with the rest in the repair and route and ECO stages; cells and area count fill
 layout-5,cce_seq,signoff,80d88d0,1.7,,9.2,,,,6621.4,SIGNOFF PASS (28 checks) with scan_en timed in shift
+layout-10,volery_cce,final,9e005d1,0.0,0.0,3.5,,,408595,14448,third build; scan_en behind 16 region buffers; ECO hold checked one corner a session (9 endpoints mended at FF); flat timing passes in both modes; sign-off fails clock-pin slew at TT (71.9 ps on 23 pins)

@@ -7,25 +7,23 @@ the local NoC. It is built in ASAP7 for a 1.125 GHz core clock (889 ps at SS, 0.
 partitions (`cce_slice`, `u_slice0` to `u_slice3`) and a sequencer partition (`cce_seq`, `u_seq`) under the top
 level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
 
-![Routed top level (layout-9): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final_wide.png)
+![Routed top level (layout-10): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final.png)
 
-Every level was rebuilt from an empty build folder at 0ccef2e: the slice's `layout-9` and the sequencer's
-`layout-4`, whose flow is unchanged since b50aea6 and whose hand-off views came out byte for byte the committed
-ones, and the top's `layout-9`, whose ECO stage now trims each hold buffer to the smallest delay cell that keeps
-8 ps of hold on the extracted wires (runs/closure_layout9.rst gives the cause and the figures before and after).
-**Every level has SIGNOFF PASS** on these layouts, the top with the partitions in place and its hand-off views committed (runs/*/signoff_layout*.txt, runs/signoff.csv). Flat timing across both levels passes in both modes at SS and FF.
-The top's hold buffers are 7.33% of its standard-cell area (10.35% on layout-8, which did not count the ECO's
-73 endpoint buffers), under the requirement of 10%.
-Open, each in signoff/pending with its best figure: the top's port-register spread (31.8 ps at SS, 36.3 ps at FF,
-against 20 ps) and the slices' (25.2 ps), the port-budget flags of make budgets, and the timing models'
-interpolation between table points (see Closed and open).
-Release 1.0 (4bee718) holds layout-7 and its models; main has not been released since (see Release status).
-
-| level | layout, build commit | sign-off |
-|---|---|---|
-| `cce_slice` | `layout-9`, 1a7b1bc, rebuilt at 0ccef2e | **SIGNOFF PASS**, 28 checks (runs/cce_slice/signoff_layout9.txt; rerun at 0ccef2e, runs/cce_slice/signoff_layout9_0ccef2e.txt); `--release` 29 checks (runs/cce_slice/release_layout9.txt, at 1a7b1bc's build) |
-| `cce_seq` | `layout-4`, 1a7b1bc, rebuilt at 0ccef2e | **SIGNOFF PASS**, 28 checks (runs/cce_seq/signoff_layout4.txt; rerun at 0ccef2e, runs/cce_seq/signoff_layout4_0ccef2e.txt); `--release` 29 checks (runs/cce_seq/release_layout4.txt, at 1a7b1bc's build) |
-| `volery_cce` | `layout-9`, 0ccef2e | **SIGNOFF PASS**, 30 checks (runs/volery_cce/signoff_layout9.txt); `--release` 31 checks (runs/volery_cce/release_layout9.txt) |
+**Status at 5f42590 and after: the top is not signed off.** Every level was rebuilt from an empty build folder
+for two corrections: the core reset now lowers `desc_ready` and `cpl_valid` a cycle ahead of the logic behind
+them (testbench run `reset_edge`), and `scan_en` is timed in shift at every level (runs/closure_layout10.rst).
+The slice's `layout-10` (80d88d0) and the sequencer's `layout-5` (80d88d0) each have **SIGNOFF PASS** with
+`--record`, 28 checks (runs/cce_slice/signoff_layout10.txt, runs/cce_seq/signoff_layout5.txt). The top's
+`layout-10` (9e005d1) passes flat timing in both modes at SS and FF (func hold +2.5 ps at FF; scan_en setup
++2,125.6 ps at SS and hold +20.4 ps at FF in shift, runs/volery_cce/flat_timing_layout10.txt), but its sign-off
+run failed on clock-pin slew at TT (71.9 ps against 60 ps on 23 pins behind `clock_gate_1`), which is open
+(signoff/pending top_clock_slew). Its hand-off views were built but not gathered or recorded, so the committed
+handoff/ files are still layout-9's, and make check-liberty and make budgets were not read on layout-10.
+The top's hold buffers are 7.07% of its standard-cell area, 5.04% over every level (runs/volery_cce/figures_layout10.txt).
+Open, each in signoff/pending: the top's clock-pin slew, the core port-register spread (top -36.0 ps at SS,
+slices -25.3 ps) and the control port registers' (+27.7 ps at SS), the port-budget flags, and the timing models'
+interpolation (not checked on the new views, which have closer table points).
+The sections below describe layout-9 unless they say otherwise; release 1.0 (4bee718) holds layout-7.
 
 ## Targets and results
 
