@@ -206,7 +206,8 @@ Registers
 ---------
 
 Address bits `[1:0]` are ignored. An access to an address not listed gets SLVERR and has no effect. A write to a
-read-only register gets OKAY and has no effect.
+read-only register gets OKAY and has no effect. Bits that the table does not list read as zero, and so does the
+data of a read that gets SLVERR.
 
 ========= ================ ====== ======================================================================
 address   register         access contents
@@ -239,7 +240,8 @@ group-complete adds one for each of these that it meets, and a load return adds 
 `STALE_COUNT` adds one for each group-complete or load return whose generation is not the current one, for each
 that arrives while the core logic is in reset, and for each of an earlier use of the current generation (see
 Resets). Such a message is discarded and is never also counted in
-`ERROR_COUNT`. A counter may add several events in one cycle and misses none. `STATUS[29:25]` follows the top's clock enable of each partition, which is high during any reset, while the
+`ERROR_COUNT`. A counter may add several events in one cycle and misses none. A read of a counter includes every
+event at the pins from 8 or more core cycles before its address handshake. `STATUS[29:25]` follows the top's clock enable of each partition, which is high during any reset, while the
 partition holds work, while a NoC read (slices) or write (sequencer) is owed, and for 8 cycles after the top last
 sent it anything, so every bit is low from 16 cycles after the block's last request, return, acknowledgement,
 group-complete or completion at the pins. `STATUS.BUSY` is high while the block holds
@@ -264,6 +266,7 @@ full reset         Clears everything, including the state that outlives the othe
                    group-complete receivers, and the counts of NoC reads and writes and of link messages
                    still owed. `rst_full_n` must be asserted together with the resets of the NoC and the
                    link controllers, because the block then takes their credits to start from zero.
+                   A core reset that continues after it ends does not advance the generation.
 core reset alone   Drops every share in flight without a completion for it. The generation advances by one
                    on the first cycle of the reset, so every load return and group-complete already on its
                    way is stale and is discarded and counted. Credits, the divider, `ctrl_phase` and the
@@ -274,7 +277,10 @@ core reset alone   Drops every share in flight without a completion for it. The 
                    new generation is owed (`STATUS.DRAINING` low).
 control reset      Returns every register to its default, which clears `CTRL.ENABLE` and so stops intake,
 alone              and clears the four counters. Shares in flight finish and complete normally, and the
-                   generation is kept. No AXI4-Lite channel is ready during the reset.
+                   generation is kept. No AXI4-Lite channel is ready during the reset, and `desc_ready`
+                   is low within 8 cycles of the pin falling. `rst_ctrl_n` (with `rst_full_n`) is the
+                   reset of the AXI4-Lite port, and the master must be reset with it. An access in
+                   flight when it falls may get no response.
 ================== ===================================================================================
 
 The 2-bit generation comes back to the same value after four core resets, and a group-complete can wait in the

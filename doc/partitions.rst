@@ -33,7 +33,7 @@ that partition's reset.
 
 The entry gate `cce_icg` is the first cell behind `clk`. Registers that must see every cycle (the slice's credit
 counters and group-complete receiver) take `clk` before the gate. The top drives `clk_en` from a register and holds
-it high during any reset, from the cycle in which it presents a transfer to the partition until the partition's
+it high during any reset and for at least 4 cycles after `rst_n` rises, from the cycle in which it presents a transfer to the partition until the partition's
 `busy` has been seen low for 4 cycles in a row after the last transfer, and for 8 cycles after any transfer. It
 also holds the slices' `clk_en` high while a NoC read is owed and the sequencer's while a NoC write is owed.
 
@@ -94,7 +94,8 @@ A tag entry holds record, inbound slot and beat. A load return of the current ge
 is written to inbound staging at `{slot, beat}` (128 slots of 128 bits in two `cce_ram_128x64`), frees its tag,
 and is reported on `ret_*`.
 
-Ungated part: the store and load credit counters, the group-complete receiver with its credit return, the port
+Ungated part: the input registers of `rst_n` and `rst_full_n`, the store and load credit counters, the
+group-complete receiver with its credit return, the port
 registers of `lnk_rsp_valid`, `lnk_rsp_tag` and `lnk_rsp_hdr`, the generation check of returns with its
 `stale` and `error` pulses, and the counts of owed messages with `gen_draining`, so that credits, group-completes
 and stale returns are never missed while the slice is gated. The credit counters, the group-complete receiver and
