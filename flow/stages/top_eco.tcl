@@ -99,10 +99,7 @@ read_routed_timing $build_dir/routed.spef {slow typical fast}
 report_stage routed
 
 # SNAPSHOT
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+set cells_before [snapshot_cells]
 
 # TRIM ON EXTRACTED WIRES
 # The hold buffers that the repair and route stages placed are taken down to the smallest cell that keeps 8 ps of
@@ -135,14 +132,12 @@ repair_top_hold 0 -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning -max_buffe
 # inputs at up to -17.0 ps at FF, with 71 to 83 ps of setup at SS; four rounds mended them, but the detailed
 # route that follows took up to 1.7 ps from endpoints that the repair had left just above zero, and four link
 # data inputs ended at -0.6 ps. The mend therefore works to the margin.
-set hold_master [string range [lindex $hold_cells 0] 0 end-1][main_flavour]
-set mend_setup_floor 35
 set mended 0
 
 # The pins are named before any buffer goes in, since an insertion leaves the timer's paths stale. Returns the
 # endpoints left for lack of setup slack.
 proc mend_hold_endpoints {floor rounds} {
-    global hold_master mend_setup_floor mended dbu
+    global mend_setup_floor mended
     set kept {}
     for {set round 0} {$round < $rounds} {incr round} {
         set pins {}
@@ -162,11 +157,7 @@ proc mend_hold_endpoints {floor rounds} {
         }
         if {![llength $pins]} break
         foreach name $pins {
-            set pin [get_pins $name]
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            insert_buffer -buffer_cell $hold_master -load_pins [list $pin] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+            insert_hold_buffer [get_pins $name] eco_hold_$mended
             incr mended
         }
         puts "eco: round $round put a hold buffer at [llength $pins] endpoints"
@@ -201,22 +192,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_check.spef
 
 # ADDED AREA
-set cell_area 0.0
-set added_area 0.0
-set hold_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[dict exists $cells_before [$inst getName]]} continue
-    set added_area [expr {$added_area + $area}]
-    if {[string match HB* [$master getName]]} { set hold_area [expr {$hold_area + $area}] }
-}
-file mkdir $build_dir/reports
-set channel [open $build_dir/reports/eco.cells.txt w]
-puts $channel [format "eco: %d new or resized cells, %.1f um2 added, %.1f um2 of hold buffers, %.2f%% of %.1f um2 of standard cells" \
-    [llength $moved] $added_area $hold_area [expr {100 * $added_area / $cell_area}] $cell_area]
-close $channel
+report_added_cells eco $cells_before $moved $build_dir/reports/eco.cells.txt w
 
 write_db $build_dir/eco.odb

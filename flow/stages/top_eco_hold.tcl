@@ -52,6 +52,9 @@ if {[file exists $pin_file]} {
 }
 if {![llength $names]} {
     puts "eco hold: no endpoint under $hold_floor ps at any corner"
+    set channel [open $build_dir/reports/eco.cells.txt a]
+    puts $channel "eco hold: no endpoint under $hold_floor ps at any corner, no cell added"
+    close $channel
     exit
 }
 
@@ -64,26 +67,19 @@ set_platform_rc
 read_routed_timing $build_dir/eco_check.spef {slow typical fast}
 free_scan_enable
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+set cells_before [snapshot_cells]
 global_route -start_incremental
 # The buffers are named as the ECO's own endpoint buffers, with a leading 9, so that the hold-buffer counts
 # take them in.
-set hold_master [string range [lindex $hold_cells 0] 0 end-1][main_flavour]
 set mended 0
 set kept {}
 foreach name $names {
     set pin [get_pins $name]
-    if {[get_property $pin slack_max] < 35} {
+    if {[get_property $pin slack_max] < $mend_setup_floor} {
         lappend kept $name
         continue
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $hold_master -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_hold_9$mended -net_name eco_hold_9${mended}_net
+    insert_hold_buffer $pin eco_hold_9$mended
     incr mended
 }
 hold_scan_enable
@@ -91,4 +87,5 @@ puts "eco hold: $mended endpoints took a hold buffer, [llength $kept] were left 
 set moved [legalize_changed $cells_before]
 set rewired [reroute_signals eco_hold]
 puts "eco hold: [llength $moved] new or moved cells, $rewired nets routed again"
+report_added_cells "eco hold" $cells_before $moved $build_dir/reports/eco.cells.txt a
 write_db $build_dir/eco.odb

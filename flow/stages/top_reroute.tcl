@@ -1,3 +1,27 @@
+# SNAPSHOT
+# The cells before an edit, by name, with their master, location and placement status.
+proc snapshot_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return $cells
+}
+
+# HOLD BUFFER AT AN ENDPOINT
+# An endpoint's own hold buffer stands at its pin. It is paid for by the endpoint's setup slack, which must be
+# this many ps or more.
+set mend_setup_floor 35
+proc insert_hold_buffer {pin name} {
+    global hold_cells
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set master [string range [lindex $hold_cells 0] 0 end-1][main_flavour]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $master -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+}
+
 # LEGALIZATION
 # Cells that the repair left alone are locked while the new and resized cells are legalized. The strips and
 # channels leave few free sites beside the pins, so a new cell may move as far as in the repair stage.
@@ -46,4 +70,30 @@ proc reroute_signals {label} {
     detailed_route -output_drc $build_dir/reports/${label}_drc.rpt -output_maze $build_dir/${label}_maze.log \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     return $rewired
+}
+
+# ADDED CELLS
+# One line for each pass that edits the routed top: the new or resized cells, the area of the new cells and of
+# the new hold buffers among them, against the standard-cell area after the pass. The ECO writes the file and
+# its hold pass adds its own line.
+proc report_added_cells {label cells_before moved path access} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cell_area 0.0
+    set added_area 0.0
+    set hold_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[dict exists $cells_before [$inst getName]]} continue
+        set added_area [expr {$added_area + $area}]
+        if {[string match HB* [$master getName]]} { set hold_area [expr {$hold_area + $area}] }
+    }
+    file mkdir [file dirname $path]
+    set channel [open $path $access]
+    puts $channel [format "%s: %d new or resized cells, %.1f um2 added, %.1f um2 of hold buffers, %.2f%% of %.1f um2 of standard cells" \
+        $label [llength $moved] $added_area $hold_area [expr {100 * $added_area / $cell_area}] $cell_area]
+    close $channel
 }

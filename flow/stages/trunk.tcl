@@ -88,7 +88,10 @@ proc sink_region {x y} {
 
 # GATE BUFFERS
 # A clock gate of the top drives up to 64 registers. Each one with more than a leaf's share drives them through
-# a buffer, whose net gets a tree of its own.
+# a buffer for each region that they lie in, whose net gets a tree of its own. With one tree over the band and
+# a channel, the sink region of the completion port's gate covered part of a slice, the tree builder moved the
+# leaf of the band's registers out of the slice 30 um east of them, and their clock pins saw up to 71.9 ps of
+# slew at TT on the tenth layout.
 set tree_nets {}
 set gate_buffers 0
 foreach inst [$block getInsts] {
@@ -96,22 +99,29 @@ foreach inst [$block getInsts] {
     if {[string map {\\ {}} [$inst getName]] in $root_gates} continue
     set output [[$inst findITerm GCLK] getNet]
     if {[llength [$output getITerms]] - 1 <= $gate_fanout_limit} continue
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer] clock_gate_buffer_$gate_buffers]
-    set net [odb::dbNet_create $block clock_gate_buffer_${gate_buffers}_net]
-    $net setSigType CLOCK
+    set groups {}
     foreach iterm [$output getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
-        $iterm disconnect
-        $iterm connect $net
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups [sink_region $x $y] $iterm
     }
-    [$buffer findITerm A] connect $output
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    lappend tree_nets [$net getName]
-    incr gate_buffers
+    dict for {region iterms} $groups {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer] clock_gate_buffer_$gate_buffers]
+        set net [odb::dbNet_create $block clock_gate_buffer_${gate_buffers}_net]
+        $net setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend tree_nets [$net getName]
+        incr gate_buffers
+    }
 }
-puts "trunk: $gate_buffers clock gates drive their registers through a buffer"
+puts "trunk: $gate_buffers gate buffers drive the registers of the top's clock gates"
 
 # TRUNK PATH
 # Distance along the trunk of the point nearest to a location, first down the west strip and then east along
@@ -240,6 +250,18 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
     -root_buf $clock_root_buffer -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# The tree builder moves the buffer that drives a tree's net to the tree's root, at the middle of the sinks. On
+# the tenth layout that left the gates 5 to 51 um of wire to their buffers, and the gates' outputs up to 76.5 ps
+# of slew at TT. Each gate buffer goes back beside its gate, and drives that wire itself.
+foreach inst [$block getInsts] {
+    if {![string match clock_gate_buffer_* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "trunk: [$inst getName] is not driven by a clock gate"
+    }
+    $inst setLocation {*}[[$driver getInst] getLocation]
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
