@@ -184,7 +184,11 @@ TOP_ECO_SETTINGS := SETUP_MARGIN=5 HOLD_MARGIN=5 ROUTE_ITERATIONS=64
 STAGE_SCRIPTS_top_repair := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_repair.tcl)
 STAGE_SCRIPTS_top_balance := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl balance.tcl top_balance.tcl)
 STAGE_SCRIPTS_top_route := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_route.tcl)
-STAGE_SCRIPTS_top_eco := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_eco.tcl top_eco_hold.tcl top_reroute.tcl)
+STAGE_SCRIPTS_top_eco := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_eco.tcl top_eco_hold.tcl \
+	top_eco_flat.tcl top_reroute.tcl) scripts/flat_design.tcl
+# The ECO's flat hold check reads the partitions' routed netlists and parasitics beside the top's own.
+ECO_FLAT := FLAT_NETLIST_volery_cce=$(BUILD)/volery_cce/eco_check.v FLAT_SPEF_volery_cce=$(BUILD)/volery_cce/eco_check.spef \
+	FLAT_DIR=$(BUILD)/volery_cce/reports/eco_flat timeout 1800 sta -no_init -no_splash -threads $(PHYSICAL_THREADS) -exit
 STAGE_SCRIPTS_top_final := $(addprefix flow/stages/,load.tcl top_level.tcl report.tcl arrival.tcl top_finish.tcl \
 	stream.py merge.py)
 STAGE_SCRIPTS_top_views := $(addprefix flow/stages/,load.tcl top_level.tcl view_tables.tcl top_views.tcl)
@@ -213,11 +217,21 @@ route-volery_cce: balance-volery_cce
 
 eco-volery_cce: route-volery_cce
 	@flow/stage.sh volery_cce eco \
-		"$(BUILD)/volery_cce/routed.odb $(TOP_VIEWS) $(wildcard constraints/volery_cce.func*.sdc) $(call scripts,top_eco,volery_cce)" \
+		"$(BUILD)/volery_cce/routed.odb $(TOP_VIEWS) $(wildcard constraints/volery_cce.func*.sdc) \
+		constraints/volery_cce.shift.sdc $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.v $(BUILD)/$(partition)/final.spef) \
+		$(call scripts,top_eco,volery_cce)" \
 		"$(BUILD)/volery_cce/eco.odb" "$(TOP_ECO_SETTINGS)" \
 		"$(OPENROAD) flow/stages/top_eco.tcl && \
-		for role in slow typical fast; do ECO_PASS=check ECO_ROLE=\$$role $(OPENROAD) flow/stages/top_eco_hold.tcl || exit 1; done && \
-		ECO_PASS=mend $(OPENROAD) flow/stages/top_eco_hold.tcl"
+		for round in 1 2 3; do \
+			for role in slow typical fast; do for mode in func shift; do \
+				ECO_PASS=check ECO_ROLE=\$$role ECO_MODE=\$$mode $(OPENROAD) flow/stages/top_eco_hold.tcl || exit 1; \
+			done; done; \
+			for role in slow fast; do for mode in func shift; do \
+				ECO_ROLE=\$$role ECO_MODE=\$$mode $(ECO_FLAT) flow/stages/top_eco_flat.tcl || exit 1; \
+			done; done; \
+			ECO_PASS=mend ECO_ROUND=\$$round $(OPENROAD) flow/stages/top_eco_hold.tcl || exit 1; \
+			[ -f $(BUILD)/volery_cce/reports/eco.hold_clean ] && break; \
+		done; true"
 
 # The streamed top holds an empty cell for each partition, which the merge fills from the partition's GDS.
 final-volery_cce: eco-volery_cce $(addprefix final-,$(PARTITIONS))

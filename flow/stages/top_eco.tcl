@@ -185,11 +185,13 @@ if {[llength $moved]} {
 }
 
 # EXTRACTION FOR THE HOLD CHECK
-# The rerouted top is extracted again for the hold check that follows in a session for each corner
+# The rerouted top is extracted again for the hold check that follows in a session for each corner and mode
 # (flow/stages/top_eco_hold.tcl).
-file delete -force $build_dir/reports/eco.late_hold_pins.txt
+file delete -force $build_dir/reports/eco.late_hold_pins.txt $build_dir/reports/eco.hold_clean \
+    {*}[glob -nocomplain $build_dir/reports/eco.late_hold_pins_round*.txt]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_check.spef
+write_verilog $build_dir/eco_check.v
 
 # ADDED AREA
 report_added_cells eco $cells_before $moved $build_dir/reports/eco.cells.txt w

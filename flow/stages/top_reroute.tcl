@@ -9,13 +9,16 @@ proc snapshot_cells {} {
 }
 
 # HOLD BUFFER AT AN ENDPOINT
-# An endpoint's own hold buffer stands at its pin. It is paid for by the endpoint's setup slack, which must be
-# this many ps or more.
+# An endpoint's own hold buffer stands at its pin, an HB cell of the given size (1 to 4). It is paid for by the
+# endpoint's setup slack, which must be this many ps or more.
 set mend_setup_floor 35
-proc insert_hold_buffer {pin name} {
+# The ECO's hold checks after its routes list every endpoint under this floor in ps, the most that a reroute
+# took from an endpoint on earlier layouts.
+set eco_hold_floor 2.0
+proc insert_hold_buffer {pin name {size 1}} {
     global hold_cells
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set master [string range [lindex $hold_cells 0] 0 end-1][main_flavour]
+    set master [string range [lindex $hold_cells [expr {$size - 1}]] 0 end-1][main_flavour]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -buffer_cell $master -load_pins [list $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
