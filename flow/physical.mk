@@ -222,14 +222,14 @@ eco-volery_cce: route-volery_cce
 		$(call scripts,top_eco,volery_cce)" \
 		"$(BUILD)/volery_cce/eco.odb" "$(TOP_ECO_SETTINGS)" \
 		"$(OPENROAD) flow/stages/top_eco.tcl && \
-		for round in 1 2 3; do \
+		for round in 1 2 3 4 5; do \
 			for role in slow typical fast; do for mode in func shift; do \
 				ECO_PASS=check ECO_ROLE=\$$role ECO_MODE=\$$mode $(OPENROAD) flow/stages/top_eco_hold.tcl || exit 1; \
 			done; done; \
 			for role in slow fast; do for mode in func shift; do \
 				ECO_ROLE=\$$role ECO_MODE=\$$mode $(ECO_FLAT) flow/stages/top_eco_flat.tcl || exit 1; \
 			done; done; \
-			ECO_PASS=mend ECO_ROUND=\$$round $(OPENROAD) flow/stages/top_eco_hold.tcl || exit 1; \
+			ECO_PASS=mend ECO_ROUND=\$$round ECO_ROUNDS=5 $(OPENROAD) flow/stages/top_eco_hold.tcl || exit 1; \
 			[ -f $(BUILD)/volery_cce/reports/eco.hold_clean ] && break; \
 		done; true"
 

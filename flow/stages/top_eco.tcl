@@ -184,6 +184,10 @@ if {[llength $moved]} {
     puts "eco: nothing to repair"
 }
 
+# The database is written before the extraction, which drops the detailed router's patches from the wires (on
+# the second build of the eleventh layout, 20,000 minimum-area and corner-spacing faults at sign-off).
+write_db $build_dir/eco.odb
+
 # EXTRACTION FOR THE HOLD CHECK
 # The rerouted top is extracted again for the hold check that follows in a session for each corner and mode
 # (flow/stages/top_eco_hold.tcl).
@@ -195,5 +199,3 @@ write_verilog $build_dir/eco_check.v
 
 # ADDED AREA
 report_added_cells eco $cells_before $moved $build_dir/reports/eco.cells.txt w
-
-write_db $build_dir/eco.odb

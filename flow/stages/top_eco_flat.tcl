@@ -4,10 +4,10 @@ source flow/stages/top_reroute.tcl
 # FLAT HOLD ON THE REROUTED TOP, ONE CORNER AND MODE A SESSION
 # The top is timed on its partitions' views, as sign-off times it, but flat timing reads the partitions' own
 # netlists and parasitics, and its constraints pick the register nearest the mean clock arrival among the
-# partitions' flip-flops too, as the reference of the port budgets. On the eleventh layout that reference lay
-# 6 ps apart between the two, and ob_data_reg[3]/SE read +7.0 ps of hold at SS in shift on the views and -4.6 ps
-# flat. Each of the top's endpoints under the floor here is listed for the mend as well. An endpoint inside a
-# partition cannot be mended at the top and is only counted.
+# partitions' flip-flops too, as the reference of the port budgets. On the first build of the eleventh layout
+# no endpoint read under +6.97 ps of hold at SS in shift on the views, while flat timing read -4.6 ps at
+# ob_data_reg[3]/SE. Each of the top's endpoints under the floor here is listed for the mend as well. An
+# endpoint inside a partition cannot be mended at the top and is only counted.
 set mode $::env(ECO_MODE)
 set role $::env(ECO_ROLE)
 set pin_file $build_dir/reports/eco.late_hold_pins.txt

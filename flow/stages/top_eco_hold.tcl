@@ -13,7 +13,8 @@ source flow/stages/top_reroute.tcl
 # in flat timing, where func read it above the floor. Every endpoint under 2 ps, the most that a reroute took
 # from an endpoint on earlier layouts, takes a hold buffer of its own, and the top is routed once more; so does
 # each endpoint of the top under the floor in flat timing (flow/stages/top_eco_flat.tcl). The make recipe
-# repeats the checks and the mend until they find no endpoint, or three times.
+# repeats the checks and the mend until the checks find nothing, with four mends at the most, and ends on a
+# check.
 set pin_file $build_dir/reports/eco.late_hold_pins.txt
 set clean_file $build_dir/reports/eco.hold_clean
 set hold_floor $eco_hold_floor
@@ -39,21 +40,38 @@ if {$::env(ECO_PASS) eq "check"} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "eco hold %s %s: worst hold %.2f ps, %d endpoints under %.1f ps" $role $mode $worst [llength $pins] \
         $hold_floor]
+    # A reroute can also lengthen a net past the Liberty's transition limit at SS: on the second build of the
+    # eleventh layout the last one left wire2379/A at 334 ps against 320. Such nets are listed for the mend's
+    # repair_design.
+    set slews 0
+    if {$role eq "slow" && $mode eq "func"} {
+        set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        puts "eco electrical $role: $slews slew and capacitance violations"
+    }
     set channel [open $pin_file a]
     foreach pin $pins { puts $channel "$role $mode [join $pin { }]" }
+    if {$slews} { puts $channel "$role $mode electrical $slews" }
     close $channel
     exit
 }
 
 # MEND
 # The setup slack that pays for each buffer is read with every corner loaded, as in the ECO.
+# The last round only checks, so that the stage ends on a check; what it still finds is reported and left to
+# sign-off.
 set round $::env(ECO_ROUND)
+set last_round $::env(ECO_ROUNDS)
 set worst_slacks {}
+set electrical 0
 if {[file exists $pin_file]} {
     set channel [open $pin_file]
     foreach line [split [string trim [read $channel]] \n] {
         if {$line eq ""} continue
         lassign $line role mode name slack
+        if {$name eq "electrical"} {
+            set electrical $slack
+            continue
+        }
         if {![dict exists $worst_slacks $name] || $slack < [dict get $worst_slacks $name]} {
             dict set worst_slacks $name $slack
         }
@@ -61,14 +79,22 @@ if {[file exists $pin_file]} {
     close $channel
     file rename -force $pin_file $build_dir/reports/eco.late_hold_pins_round$round.txt
 }
-if {![dict size $worst_slacks]} {
-    puts "eco hold: no endpoint under $hold_floor ps at any corner or mode"
-    set channel [open $build_dir/reports/eco.cells.txt a]
-    puts $channel "eco hold round $round: no endpoint under $hold_floor ps at any corner or mode, no cell added"
+set channel [open $build_dir/reports/eco.cells.txt a]
+if {![dict size $worst_slacks] && !$electrical} {
+    puts "eco hold: no endpoint under $hold_floor ps at any corner or mode, and no slew or capacitance violation"
+    puts $channel "eco hold round $round: no endpoint under $hold_floor ps at any corner or mode, no electrical violation, no cell added"
     close $channel
     close [open $clean_file w]
     exit
 }
+if {$round >= $last_round} {
+    set text "eco hold round $round: [dict size $worst_slacks] endpoints under $hold_floor ps and $electrical electrical violations remain after [expr {$round - 1}] mends, left to sign-off"
+    puts $text
+    puts $channel $text
+    close $channel
+    exit
+}
+close $channel
 
 load_stage eco {slow typical fast}
 source flow/$level/clock.tcl
@@ -112,13 +138,18 @@ dict for {name slack} $worst_slacks {
     puts [format "eco hold: %s at %.2f ps takes HB%d (setup %.1f ps)" $name $slack $chosen $setup]
     incr mended
 }
+if {$electrical} {
+    set_platform_dont_use
+    repair_design
+}
 hold_scan_enable
 puts "eco hold: $mended endpoints took a hold buffer, [llength $kept] were left for lack of setup slack: [join $kept]"
 set moved [legalize_changed $cells_before]
 set rewired [reroute_signals eco_hold]
 puts "eco hold: [llength $moved] new or moved cells, $rewired nets routed again"
 report_added_cells "eco hold round $round" $cells_before $moved $build_dir/reports/eco.cells.txt a
+# Written before the extraction, which drops the detailed router's patches.
+write_db $build_dir/eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_check.spef
 write_verilog $build_dir/eco_check.v
-write_db $build_dir/eco.odb
