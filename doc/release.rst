@@ -216,3 +216,24 @@ and hand-off steps found every stage up to date, and ended OPEN in 2,212 s on th
 port_register_spread and liberty_views, with every sign-off SIGNOFF PASS (runs/release/make_signoff_0e51036.txt,
 runs/release/signoff_steps_0e51036.txt). `signoff run --release` passed on the top's layout-9 at a74cfd3 (31
 checks); the partitions' release runs of their 1a7b1bc builds stand, since the rebuild gave the same views.
+
+Later builds
+------------
+
+Neither later build was released. The slice's layout-10 and the sequencer's layout-5 were built at 80d88d0 from
+an empty build folder (`make -j2 final-cce_slice final-cce_seq`, then each level's views), each stage at 8
+threads, and the top on their views: layout-10 at 9e005d1 and layout-11 from its clock tree, whose second build
+is at 87f0027 (runs/closure_layout10.rst, runs/closure_layout11.rst). Stage times in seconds, from each stage's log;
+the top's row gives layout-10's synthesis to placement, which layout-11 reuses, and layout-11's stages from the
+clock tree on, with the ECO and final stages of its second build:
+
+========= ===== ========= ==== ===== === ======== ====== ======= ===== ===== ===== =====
+level     synth floorplan scan place cts abstract repair balance route eco   final views
+========= ===== ========= ==== ===== === ======== ====== ======= ===== ===== ===== =====
+slice     40    21        17   64    59  19       40             531   471   64    1,628
+sequencer 97    17        15   266   152 33       187            1,513 1,525 122   1,857
+top       34    15        12   78    87           68     91      913   4,719 144
+========= ===== ========= ==== ===== === ======== ====== ======= ===== ===== ===== =====
+
+The top's views stage of layout-11 was not run to its end: each of its two runs was stopped when the build that
+it read was superseded.

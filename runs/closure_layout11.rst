@@ -1,0 +1,114 @@
+Seventh closure pass
+====================
+
+This pass rebuilds the top from its clock tree as ``layout-11`` for the clock-pin slew that failed the top's
+sign-off on ``layout-10``. The partitions are unchanged: the slice's ``layout-10`` and the sequencer's
+``layout-5`` (built at 80d88d0) and their views. The top was built twice as ``layout-11``: the first build
+(1e251fe) met the slew limit but failed flat timing on hold, and the second (87f0027) changed only the ECO stage.
+
+Clock-pin slew
+--------------
+
+Sign-off on ``layout-10`` found 23 of 4,688 clock pins over the 60 ps slew limit at TT, the worst 71.9 ps at
+`cpl_data_reg[28]/CLK`. Two causes were read on that layout's final database (a probe with the typical corner and
+the final extraction):
+
+- The completion data's gate, `clock_gate_1`, drove 61 registers through one buffer and one tree. The registers
+  lay in the band (40) and in channel 2 (21), so the tree's sink region, 89.7 to 133.3 um by 14.7 to 76.3 um,
+  covered part of slice 1. The tree builder moved the band registers' leaf buffer out of the slice to
+  x = 126.7 um, 30 um east of its ten registers at x = 89 to 97 um; the pins at the far end read 66 to 72 ps.
+- The tree builder moves the buffer that drives a tree to the tree's root. Every gate buffer of the top stood
+  5 to 51 um from its gate (the NoC write entries' gates 40 to 51 um), and the gates' outputs read up to 76.5 ps
+  at TT (`clock_gate_1/GCLK` 62.3 ps).
+
+The trunk stage now gives each gate a buffer for each region that its registers lie in, as the trunk's taps
+already were (77 gate buffers, from 61), and puts every gate buffer back beside its gate after the tree builder
+(within 1.6 um on ``layout-11``). On the first build's final wires the worst clock pin read 49.3 ps at TT
+(`u_noc_read/stale_reg[6]/CLK`), and no clock gate output was over 50 ps. The trunk's own inputs still read up to
+102.6 ps at TT (`clock_delay_1324/A`, the input of a delay chain at the end of a trunk stretch); sign-off's limit
+applies to the registers' clock pins, and these pins are not among them.
+
+Hold after the ECO
+------------------
+
+The first build passed its ECO's hold check, but flat timing failed in two places:
+
+- func at FF, -1.7 ps at `dsc_data_reg[4]/D` to `[6]/D` from `desc_valid`. The ECO's check had found these at
+  -8.6 ps, and the mend's HB1xp67 (10.6 ps on that path) gained 6.9 ps once routed. Nothing checked after the mend.
+- shift at SS, -4.6 ps at `ob_data_reg[3]/SE` and -2.5 ps at `ob_data_reg[0]/SE` from `scan_en`. The ECO checked
+  func alone. A check in shift at SS on the top's views (on the extraction before the mend's route) found no
+  endpoint under +6.97 ps: flat timing's constraints pick the port budgets' reference register among the
+  partitions' flip-flops as well, so a port's paths read differently flat and on the views.
+
+The ECO now checks func and shift at each corner on the views, and both modes at SS and FF flat with the
+partitions' routed netlists (flow/stages/top_eco_flat.tcl), and lists every top endpoint under 2 ps. The mend
+picks the HB cell by the shortfall, crediting 60% of its FF delay, and the checks and the mend repeat until a
+check is clean, three rounds at the most.
+
+Builds
+------
+
+The stages up to routing are the same in the three builds; only the ECO stage changed.
+
+=============================== ============================ ============================ ============================
+                                build 1 (1e251fe)            build 2 (87f0027)            build 3 (1d513ce)
+=============================== ============================ ============================ ============================
+ECO hold check                  func, views, one corner a    func and shift, views, one   as build 2, with slew and
+                                session                      corner and mode a session;   capacitance at SS; ends on
+                                                             flat at SS and FF            a check
+ECO mends (hold buffers)        8 (HB1 each)                 14, 1 and 8 in three rounds  not finished
+flat func hold at FF            -1.7 ps (3 endpoints)        +3.2 ps                      not run
+flat shift hold at SS           -4.6 ps (scan_en, 2)         +5.3 ps                      not run
+worst clock pin slew at TT      49.3 ps (probe)              49.9 ps (sign-off)           not run
+sign-off                        not run                      failed routing, drc, lvs,    not run
+                                                             electrical, rebuilt, record
+=============================== ============================ ============================ ============================
+
+Build 2's sign-off run (without --record, before its hand-off views were built,
+runs/volery_cce/signoff_layout11_build2.txt) passed clocks, slack, crossings, constrained, sdc, corners,
+mutants, coverage and the other checks but six. Its clocks check read 49.9 ps at TT at
+`u_noc_read/stale_reg[6]/CLK` (0 of 4,688 pins over 60 ps), and its slack check setup 0.0 ps at SS on the lockup
+latch and hold +5.3 ps at SS and +3.2 ps at FF in both modes. rebuilt and record wait for the hand-off views. routing, drc and
+lvs failed on the detailed router's patches: the ECO's mend wrote the database after extract_parasitics, which
+drops them, so minimum-area, corner-spacing and via-enclosure faults appeared on M2 to M6 and four shapes were
+missing from the GDS. electrical failed on one pin: the mend's last reroute left `wire2379/A` (a net from
+`place1509`, a BUFx3 driving 40.5 fF, on the path from `cpl_count_reg[7]` to `axil_rdata_reg[7]`) at 334 ps at SS,
+against the 320 ps of the Liberty. Build 3 writes the database before each extraction, counts slew and
+capacitance violations in its check at SS, runs repair_design in the mend when there are any, and ends on a
+check (up to four mends). It was started at 18:14 UTC and had not finished its ECO when this record was written.
+
+Figures of build 2
+------------------
+
+Flat timing passes in both modes at SS and FF (runs/volery_cce/flat_timing_layout11.txt): func setup 0.0 ps at
+SS (the lockup latch that borrows; next +1.7 ps), func hold +3.3 ps at SS and +3.2 ps at FF, shift hold +5.3 ps at
+SS and +3.2 ps at FF, scan_en setup +2,168.8 ps at SS and hold +21.9 ps at SS and +12.0 ps at FF.
+
+make clock-table (runs/volery_cce/clock_table_layout11.txt): insertion at most 529.5 ps at SS (limit 595), core
+skew 81.5 ps at SS and 49.1 ps at FF (limit 100), SRAM clock pins all before their level's flop mean. The port
+registers still miss 20 ps: the top's core ports -43.4 ps at SS and -22.3 ps at FF (u_slice3/lookup_tag_reg[6],
+cpl_taken_reg), the control ports +25.9 and +22.2 ps, each slice -25.3 and -21.4 ps inside.
+
+make figures (runs/volery_cce/figures_layout11.txt): the top's hold buffers are 6.41% of its standard-cell area
+(7.07% on layout-10), 4.92% over every level; 117,568 cells over every level.
+
+Port-register spread
+--------------------
+
+A rerun of layout-11's clock-tree stage, in a folder of its own and with a line added to print the partition
+ports' mean arrival after each balance round, shows why the ports do not meet. Before any delay, the ports lay at
+275.0 (slice 0) to 471.4 ps (slice 3) at SS and 184.7 to 334.6 ps at FF along the trunk; slice 3's port, the
+latest, is the target. Slice 0 needs 196.4 ps more at SS and 149.9 ps more at FF, 1.31 times as much at SS, but
+the delay cells slow by 1.62 (BUFx4, SLVT, 21 and 13 ps) and 1.86 (BUFx2, RVT, 26 and 14 ps) times from FF to
+SS, so any chain that meets the target at one corner misses it at the other. After the eight rounds the ports
+stood at 463.5 to 488.2 ps at SS and 318.1 to 331.5 ps at FF, slice 0's chain of 11 cells +16.3 ps over the
+target at SS and 16.5 ps under it at FF. The balance also keeps moving about 150 delay cells a round from the
+fourth round on without a better result. A delay with the trunk's own ratio, wire, or a trunk that reaches every
+port at the same distance would meet both corners; neither was tried in this pass.
+
+Stage times
+-----------
+
+Build 1 at 8 threads, in seconds: cts 87, repair 68, balance 91, route 913, ECO 1,558, final 157. Build 2's ECO
+took 4,719 s (three rounds of checks and mends, each with a detailed route of every signal net) and its final
+stage 144 s. The views stage of build 1 and of build 2 was stopped before it ended, since each was superseded.

@@ -7,23 +7,24 @@ the local NoC. It is built in ASAP7 for a 1.125 GHz core clock (889 ps at SS, 0.
 partitions (`cce_slice`, `u_slice0` to `u_slice3`) and a sequencer partition (`cce_seq`, `u_seq`) under the top
 level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
 
-![Routed top level (layout-10): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final.png)
+![Routed top level (layout-11, second build): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final.png)
 
-**Status at 5f42590 and after: the top is not signed off.** Every level was rebuilt from an empty build folder
-for two corrections: the core reset now lowers `desc_ready` and `cpl_valid` a cycle ahead of the logic behind
-them (testbench run `reset_edge`), and `scan_en` is timed in shift at every level (runs/closure_layout10.rst).
-The slice's `layout-10` (80d88d0) and the sequencer's `layout-5` (80d88d0) each have **SIGNOFF PASS** with
-`--record`, 28 checks (runs/cce_slice/signoff_layout10.txt, runs/cce_seq/signoff_layout5.txt). The top's
-`layout-10` (9e005d1) passes flat timing in both modes at SS and FF (func hold +2.5 ps at FF; scan_en setup
-+2,125.6 ps at SS and hold +20.4 ps at FF in shift, runs/volery_cce/flat_timing_layout10.txt), but its sign-off
-run failed on clock-pin slew at TT (71.9 ps against 60 ps on 23 pins behind `clock_gate_1`), which is open
-(signoff/pending top_clock_slew). Its hand-off views were built but not gathered or recorded, so the committed
-handoff/ files are still layout-9's, and make check-liberty and make budgets were not read on layout-10.
-The top's hold buffers are 7.07% of its standard-cell area, 5.04% over every level (runs/volery_cce/figures_layout10.txt).
-Open, each in signoff/pending: the top's clock-pin slew, the core port-register spread (top -36.0 ps at SS,
-slices -25.3 ps) and the control port registers' (+27.7 ps at SS), the port-budget flags, and the timing models'
-interpolation (not checked on the new views, which have closer table points).
-The sections below describe layout-9 unless they say otherwise; release 1.0 (4bee718) holds layout-7.
+**Status: the top is not signed off.** The partitions are signed off: the slice's `layout-10` and the
+sequencer's `layout-5` (both built at 80d88d0) each have **SIGNOFF PASS** with `--record`, 28 checks
+(runs/cce_slice/signoff_layout10.txt, runs/cce_seq/signoff_layout5.txt). The top was rebuilt from its clock tree
+as `layout-11` for the clock-pin slew that failed its sign-off on `layout-10` (71.9 ps against 60 ps at TT behind
+`clock_gate_1`); runs/closure_layout11.rst records the cause, the fix and the three builds. On the second build
+(87f0027) the clock pins read at most 49.9 ps at TT in sign-off's clocks check, and flat timing passes in both
+modes at SS and FF (runs/volery_cce/flat_timing_layout11.txt), but its sign-off run failed routing, drc and lvs
+(the ECO wrote its database after an extraction that dropped the detailed router's patches) and electrical (one
+pin at 334 ps against 320 ps at SS after the ECO's last reroute), besides rebuilt and record, which wait for the
+hand-off views (runs/volery_cce/signoff_layout11_build2.txt). The third build, with both faults mended in the
+ECO stage at 1d513ce, had not finished when these figures were written, and the committed handoff/ files are
+still layout-9's. Unless a row says otherwise, the top's figures below are those of the second build of
+`layout-11`, and the partitions' those of the layouts above. Open, each in signoff/pending: the top's sign-off,
+the core port-register spread (top -43.4 ps at SS, slices -25.3 ps) and the control port registers' (+25.9 ps at
+SS, +22.2 ps at FF), the port-budget flags, and the timing models' interpolation (not checked on the current
+views). Release 1.0 (4bee718) holds layout-7.
 
 ## Targets and results
 
@@ -32,31 +33,32 @@ layouts are those above.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS; top PASS (30 checks, layout-9) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
+| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS (28 checks each); top **not signed off** on layout-11 (second build fails routing, drc, lvs, electrical, rebuilt, record); the top's last PASS was layout-9 (30 checks) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
 | store and load throughput | at least 64 B a cycle | 64 B a cycle each, on eleven shares of 32 to 128 chunks posted back to back | bench `workload` in sign-off |
 | 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | as above |
 | group-complete to first load request | at most 16 cycles | 13 cycles | as above |
-| setup and hold in each partition, extracted, both modes | no violation | slice +17.7 ps setup, +5.2 ps hold; sequencer +0.4 ps, +9.6 ps | partition sign-off |
-| setup and hold at the top, on the partitions' views | no violation | setup 0.0 ps at SS (a lockup latch that borrows), +3.2 ps hold at FF, in func and in shift | top sign-off |
-| setup and hold flat across both levels | no violation | func: setup 0.0 ps at SS (a lockup latch borrowing; next +0.4 ps), hold +4.6 ps at SS and +3.2 ps at FF; shift passes at SS and FF (hold +30.0 and +6.2 ps) | `make flat-timing`, runs/volery_cce/flat_timing_layout9.txt |
-| core insertion, root to any clock pin | at most 595 ps | 520.4 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout9.txt |
-| control insertion | at most 714 ps | 487.6 ps at SS | as above |
-| core skew across both levels | at most 100 ps | 58.2 ps at SS, 68.8 ps at FF | as above |
-| port registers about their mean | within 20 ps (plan); 44.45 ps in sign-off | top 31.8 ps at SS and 36.3 ps at FF (**open**), slices 25.2 ps (**open**), sequencer 13.8 ps | as above |
+| setup and hold in each partition, extracted, both modes | no violation | slice +16.8 ps setup, +4.8 ps hold; sequencer +1.7 ps, +9.2 ps | partition sign-off (slice layout-10, sequencer layout-5) |
+| setup and hold at the top, on the partitions' views | no violation | setup 0.0 ps at SS (a lockup latch that borrows), hold +5.3 ps at SS and +3.2 ps at FF, in func and in shift | top sign-off, slack check (second build of layout-11, without --record) |
+| setup and hold flat across both levels | no violation | func: setup 0.0 ps at SS (a lockup latch borrowing; next +1.7 ps), hold +3.3 ps at SS and +3.2 ps at FF; shift: hold +5.3 ps at SS and +3.2 ps at FF, `scan_en` setup +2,168.8 ps at SS and hold +12.0 ps at FF | `make flat-timing`, runs/volery_cce/flat_timing_layout11.txt |
+| core insertion, root to any clock pin | at most 595 ps | 529.5 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout11.txt |
+| control insertion | at most 714 ps | 506.2 ps at SS | as above |
+| core skew across both levels | at most 100 ps | 81.5 ps at SS, 49.1 ps at FF | as above |
+| clock pin slew at TT | at most 60 ps | 49.9 ps at `u_noc_read/stale_reg[6]/CLK` (71.9 ps on layout-10) | top sign-off, clocks check (second build of layout-11) |
+| port registers about their mean | within 20 ps (plan); 44.45 ps (core) and 88.9 ps (control) in sign-off | top core 43.4 ps at SS and 22.3 ps at FF (**open**), top control 25.9 and 22.2 ps (**open**), slices 25.3 and 21.4 ps (**open**), sequencer 15.3 ps; sign-off's port skew passes | as above |
 | SRAM clock pins | at or before their level's flop mean | all 36 | as above |
-| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 7.33% (10.35% on layout-8), 5.09% over every level | `make figures`, runs/volery_cce/figures_layout9.txt; by class in runs/volery_cce/hold_classes.txt (`make hold-classes`) |
-| idle power against full load | at most 15% | 11.62%: 6.95 mW against 59.83 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout9.txt |
-| SLVT share of cells | at most 32% | 8.47% slice, 6.66% sequencer, 6.72% top | `make figures` |
+| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 6.41%, 4.92% over every level | `make figures`, runs/volery_cce/figures_layout11.txt |
+| idle power against full load | at most 15% | 11.62%: 6.95 mW against 59.83 mW of standard cells | `make idle-power` on layout-9, typical corner, runs/volery_cce/idle_power_layout9.txt |
+| SLVT share of cells | at most 32% | 8.47% slice, 6.67% sequencer, 6.00% top | `make figures` |
 | utilization at the start | 53% per partition | 53.1% slice, 52.6% sequencer | as above |
 | channels between partitions | at most 12 um | 10.46 to 10.57 um | as above |
 | die area at the outline of RTL freeze | slice 6,730, sequencer 12,920, top 58,200 um2 | slice 6,721.4 (50.60 x 132.84 um), sequencer 12,905, top 58,113 | sign-off `goals` |
-| static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59%, top 1.19% | sign-off `ir` |
-| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power`, runs/volery_cce/idle_power_layout9.txt |
-| size against the estimate of 118,000 cells | estimate | 118,736 cells over every level on these layouts; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
+| static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59% (their sign-off on layout-10 and layout-5), top 1.30% (VSS; second build of layout-11) | sign-off `ir` |
+| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power` on layout-9, runs/volery_cce/idle_power_layout9.txt |
+| size against the estimate of 118,000 cells | estimate | 117,568 cells over every level on these layouts; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
 | coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.4% of branches | top sign-off |
-| scan shift through every chain | every chain | slice 4, sequencer 4, top 24 chains (30,093 flops with the partitions) pass | `make check-scan` |
+| scan shift through every chain | every chain | slice 4, sequencer 4, top 24 chains (30,093 flops with the partitions) pass | `make check-scan` on layout-9 |
 | four-state reset simulation | no control output unknown | pass | `make check-four-state` |
-| scan-input false paths | proved | pass; 78 cells on them, none from setup repair, and without the false path 11 of the 24 would miss setup at SS (worst -120.1 ps) | `make scan-inputs`; `make scan-paths`, runs/volery_cce/scan_paths_layout9.txt |
+| scan-input false paths | proved | pass; 78 cells on them, none from setup repair, and without the false path 11 of the 24 would miss setup at SS (worst -120.1 ps) | `make scan-inputs` (layout-11, second build); `make scan-paths` on layout-9, runs/volery_cce/scan_paths_layout9.txt |
 
 Figures that pass through an SRAM, that is its read and write timing, its power, the IR drop that it draws and
 the power totals, rest on the SRAM's typical-only view (with 10% derates for the slow and fast corners) and are
@@ -68,23 +70,26 @@ count (96, the value now set), and the sequencer about 39,000 against 20,000. ru
 ## Closed and open
 
 Closed: the specification, interface and partition documents, the design review table, the protocol and
-pipeline models, the reference model, the RTL, the testbench with its twelve runs and two extra runs, the mutant
+pipeline models, the reference model, the RTL, the testbench with its twelve runs and three extra runs, the mutant
 bars at every level, the scan shift and four-state simulations, the constraints of every level and mode, every
-level's layout and GDS, sign-off of every level (SIGNOFF PASS), flat timing across both levels, the hand-off
-views, idle power, SRAM power, insertion and skew, the hold-buffer share at every level and over the block,
-and the SLVT, utilization, channel and die-area targets.
+level's layout and GDS, sign-off of the slice and the sequencer (SIGNOFF PASS), flat timing across both levels
+in both modes, the clock-pin slew at the top, insertion and skew, the hold-buffer share at every level and over
+the block, and the SLVT, utilization, channel and die-area targets.
 
 Open:
 
-- the top's port registers, 31.8 ps about their mean at SS and 36.3 ps at FF against 20 ps, and the slices'
-  25.2 ps (signoff/pending);
-- make budgets flags 17 port groups at SS and 9 at FF (runs/budgets_layout9.txt). Read port by port
+- the top's sign-off on `layout-11`: the second build fails routing, drc and lvs on the patches that its ECO
+  dropped, electrical on one pin, and rebuilt and record, which wait for its hand-off views; the third build,
+  with the ECO mended, was not finished (signoff/pending top_signoff, runs/closure_layout11.rst);
+- the top's core port registers, 43.4 ps about their mean at SS and 22.3 ps at FF against 20 ps, the control
+  port registers' 25.9 and 22.2 ps, and the slices' 25.3 and 21.4 ps (signoff/pending). The delay cells slow
+  more from FF to SS than the trunk's wire, so the balance cannot meet one target at both corners
+  (runs/closure_layout11.rst, Port-register spread);
+- make budgets flags 17 port groups at SS and 9 at FF on layout-9 (runs/budgets_layout9.txt). Read port by port
   (runs/budgets_layout9_reading.txt), every group meets timing over the whole path, the least slack +5.7 ps;
-  no budget was changed (signoff/pending);
-- the partitions' timing models: their setup and hold tables agree with the netlists within 0.5 ps at the written transitions, and miss that bar at 96 ps by up to 0.96 ps from linear interpolation between table points; the top's three models now pass at 96 ps too (runs/liberty_layout9.txt; the models before the tables missed there by 30.5 ps). Closer table points were not tried (signoff/pending, `make check-liberty`);
-- `make signoff` was not run end to end from an empty build folder on the current layouts. Every level was
-  rebuilt from an empty build folder stage by stage at 0ccef2e, and `make signoff` then ran on that build folder
-  at 0e51036 and ended OPEN on the three rows above (see Release status).
+  no budget was changed, and make budgets was not read on the current layouts (signoff/pending);
+- the partitions' timing models: on layout-9 their setup and hold tables agreed with the netlists within 0.5 ps at the written transitions and missed that bar at 96 ps by up to 0.96 ps from linear interpolation between table points. The current views have closer table points (8, 16, 32, 48, 80, 112, 160 and 256 ps), and make check-liberty was not run on them (signoff/pending, `make check-liberty`);
+- `make signoff` was not run end to end from an empty build folder on the current layouts.
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
 (constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off, the flow's stages and the flat
@@ -116,7 +121,7 @@ date, ended OPEN in 2,212 s: every sign-off is SIGNOFF PASS (slice 28 checks, se
 check passes but three whose misses are the pending rows port_budgets, port_register_spread and liberty_views
 (runs/release/make_signoff_0e51036.txt, runs/release/signoff_steps_0e51036.txt). It has not been run end to end
 from an empty build folder on layout-9. A CI dry run (.ci/run in a fresh clone of a74cfd3 with an empty HOME)
-passed in 988 s.
+passed in 988 s. Neither the top's layout-10 nor its layout-11 has a sign-off record or a release run.
 
 ## Tools
 
