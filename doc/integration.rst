@@ -9,7 +9,7 @@ needs to place, clock, reset, time, test and power each instance.
 
 Every figure below names the make target that produced it. Unless a row says otherwise, the figures come from the
 slice's layout-9 and the sequencer's layout-4, built at commit 1a7b1bc and rebuilt unchanged at 0ccef2e, and the
-top's layout-9, built at commit 0ccef2e on the partitions' views. Every level has SIGNOFF PASS on these layouts. The commit at which each check read those layouts, where
+top's layout-9, built at commit 0ccef2e on the partitions' views, which the hand-off folder holds. Every level has SIGNOFF PASS on these layouts. Later layouts (the slice's layout-10, the sequencer's layout-5 and the top's layout-11, whose sign-off is open) have not been handed off, and the README gives their figures. The commit at which each check read those layouts, where
 its record gives one, is listed under Sources of the figures at the end. A rebuild at a later commit will
 replace them, and the tables are arranged so that each figure can be replaced in place.
 
