@@ -47,18 +47,18 @@ layouts are those above.
 | port registers about their mean | within 20 ps (plan); 44.45 ps (core) and 88.9 ps (control) in sign-off | top core 43.4 ps at SS and 22.3 ps at FF (**open**), top control 25.9 and 22.2 ps (**open**), slices 25.3 and 21.4 ps (**open**), sequencer 15.3 ps; sign-off's port skew passes | as above |
 | SRAM clock pins | at or before their level's flop mean | all 36 | as above |
 | hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 6.41%, 4.92% over every level | `make figures`, runs/volery_cce/figures_layout11.txt |
-| idle power against full load | at most 15% | 11.62%: 6.95 mW against 59.83 mW of standard cells | `make idle-power` on layout-9, typical corner, runs/volery_cce/idle_power_layout9.txt |
+| idle power against full load | at most 15% | 11.53%: 6.82 mW against 59.12 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout11.txt |
 | SLVT share of cells | at most 32% | 8.47% slice, 6.67% sequencer, 6.00% top | `make figures` |
 | utilization at the start | 53% per partition | 53.1% slice, 52.6% sequencer | as above |
 | channels between partitions | at most 12 um | 10.46 to 10.57 um | as above |
 | die area at the outline of RTL freeze | slice 6,730, sequencer 12,920, top 58,200 um2 | slice 6,721.4 (50.60 x 132.84 um), sequencer 12,905, top 58,113 | sign-off `goals` |
 | static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59% (their sign-off on layout-10 and layout-5), top 1.30% (VSS; second build of layout-11) | sign-off `ir` |
-| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power` on layout-9, runs/volery_cce/idle_power_layout9.txt |
+| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power`, runs/volery_cce/idle_power_layout11.txt |
 | size against the estimate of 118,000 cells | estimate | 117,568 cells over every level on these layouts; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
 | coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.4% of branches | top sign-off |
-| scan shift through every chain | every chain | slice 4, sequencer 4, top 24 chains (30,093 flops with the partitions) pass | `make check-scan` on layout-9 |
+| scan shift through every chain | every chain | slice 4, sequencer 4 (layout-10 and layout-5), top 24 chains (30,093 flops with the partitions, layout-11) pass | `make check-scan` |
 | four-state reset simulation | no control output unknown | pass | `make check-four-state` |
-| scan-input false paths | proved | pass; 78 cells on them, none from setup repair, and without the false path 11 of the 24 would miss setup at SS (worst -120.1 ps) | `make scan-inputs` (layout-11, second build); `make scan-paths` on layout-9, runs/volery_cce/scan_paths_layout9.txt |
+| scan-input false paths | proved | pass; 74 cells on them, none from setup repair, and without the false path 11 of the 24 would miss setup at SS (worst -106.9 ps) | `make scan-inputs`; `make scan-paths`, runs/volery_cce/scan_paths.txt |
 
 Figures that pass through an SRAM, that is its read and write timing, its power, the IR drop that it draws and
 the power totals, rest on the SRAM's typical-only view (with 10% derates for the slow and fast corners) and are
