@@ -138,9 +138,12 @@ dict for {name slack} $worst_slacks {
     puts [format "eco hold: %s at %.2f ps takes HB%d (setup %.1f ps)" $name $slack $chosen $setup]
     incr mended
 }
+# repair_design with no margins found the slew violation of the third build of the eleventh layout in each
+# round and changed no cell; with the ECO's own margins it had resized 5 cells and inserted 18 buffers on
+# 36 nets earlier in the same stage, so it takes those margins here too.
 if {$electrical} {
     set_platform_dont_use
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 10
 }
 hold_scan_enable
 puts "eco hold: $mended endpoints took a hold buffer, [llength $kept] were left for lack of setup slack: [join $kept]"
