@@ -162,7 +162,7 @@ ports                               clock         input max    input min    outp
 `desc_`, `cpl_`                     `clk_core`    400 ps       0            400 ps        0
 `ctrl_phase`                        `clk_core`                              400 ps        0
 `axil_`                             `clk_ctrl`    800 ps       0            800 ps        0
-`scan_mode`, `scan_in`,            `clk_core`    400 ps       0            400 ps        0
+`scan_mode`, `scan_in`,             `clk_core`    400 ps       0            400 ps        0
 `scan_out`, in functional mode
 every port but the resets, shift    `clk_scan`    5 ns         0            5 ns          0
 =================================== ============= ============ ============ ============= =============

@@ -56,7 +56,8 @@ The stages up to routing are the same in the three builds; only the ECO stage ch
 ECO hold check                  func, views, one corner a    func and shift, views, one   as build 2, with slew and
                                 session                      corner and mode a session;   capacitance at SS; ends on
                                                              flat at SS and FF            a check
-ECO mends (hold buffers)        8 (HB1 each)                 14, 1 and 8 in three rounds  not finished
+ECO mends (hold buffers)        8 (HB1 each)                 14, 1 and 8 in three rounds  14, 1 and 8, as build 2;
+                                                                                          the stage then failed
 flat func hold at FF            -1.7 ps (3 endpoints)        +3.2 ps                      not run
 flat shift hold at SS           -4.6 ps (scan_en, 2)         +5.3 ps                      not run
 worst clock pin slew at TT      49.3 ps (probe)              49.9 ps (sign-off)           not run
@@ -75,7 +76,18 @@ missing from the GDS. electrical failed on one pin: the mend's last reroute left
 `place1509`, a BUFx3 driving 40.5 fF, on the path from `cpl_count_reg[7]` to `axil_rdata_reg[7]`) at 334 ps at SS,
 against the 320 ps of the Liberty. Build 3 writes the database before each extraction, counts slew and
 capacitance violations in its check at SS, runs repair_design in the mend when there are any, and ends on a
-check (up to four mends). It was started at 18:14 UTC and had not finished its ECO when this record was written.
+check (up to four mends).
+
+Build 3 repeated build 2's ECO round for round: the same 14, 1 and 8 hold buffers, and the same worst hold in
+each check. Its checks at SS counted 1, 3 and 1 slew violations after the first ECO route and the first two
+mends' routes, and the mend's repair_design, run without margins, found them and changed no cell in each round
+(0 resized, 0 buffers), whereas the ECO's own repair_design with -slew_margin 20 -cap_margin 10 had resized 5
+cells and inserted 18 buffers on 36 nets earlier in the same stage. The mend now takes those margins (b75efb1),
+which no build has run yet. The stage then failed in its third mend, after writing the database and the
+extraction, with "invalid command name round" at line 156 of top_eco_hold.tcl: that script was rewritten for
+b75efb1 while the mend's session was reading it, and the session read part of the new text. Its fourth-round
+check, the final stage, the views and sign-off were therefore not run, and the build folder's final database
+is still build 2's. A script must not be edited while a stage that reads it is running.
 
 Figures of build 2
 ------------------
@@ -111,4 +123,4 @@ Stage times
 
 Build 1 at 8 threads, in seconds: cts 87, repair 68, balance 91, route 913, ECO 1,558, final 157. Build 2's ECO
 took 4,719 s (three rounds of checks and mends, each with a detailed route of every signal net) and its final
-stage 144 s. The views stage of build 1 and of build 2 was stopped before it ended, since each was superseded.
+stage 144 s; build 3's ECO failed after 4,690 s. The views stage of build 1 and of build 2 was stopped before it ended, since each was superseded.

@@ -18,9 +18,10 @@ as `layout-11` for the clock-pin slew that failed its sign-off on `layout-10` (7
 modes at SS and FF (runs/volery_cce/flat_timing_layout11.txt), but its sign-off run failed routing, drc and lvs
 (the ECO wrote its database after an extraction that dropped the detailed router's patches) and electrical (one
 pin at 334 ps against 320 ps at SS after the ECO's last reroute), besides rebuilt and record, which wait for the
-hand-off views (runs/volery_cce/signoff_layout11_build2.txt). The third build, with both faults mended in the
-ECO stage at 1d513ce, had not finished when these figures were written, and the committed handoff/ files are
-still layout-9's. Unless a row says otherwise, the top's figures below are those of the second build of
+hand-off views (runs/volery_cce/signoff_layout11_build2.txt). The third build (1d513ce), with the ECO writing its
+database before each extraction, repeated build 2's ECO rounds and then failed in its last mend, because the
+mend's script was edited while the stage ran; its mend had also left the slew violation unchanged, which
+b75efb1 addresses and no build has yet run. The committed handoff/ files are still layout-9's. Unless a row says otherwise, the top's figures below are those of the second build of
 `layout-11`, and the partitions' those of the layouts above. Open, each in signoff/pending: the top's sign-off,
 the core port-register spread (top -43.4 ps at SS, slices -25.3 ps) and the control port registers' (+25.9 ps at
 SS, +22.2 ps at FF), the port-budget flags, and the timing models' interpolation (not checked on the current
@@ -79,8 +80,9 @@ the block, and the SLVT, utilization, channel and die-area targets.
 Open:
 
 - the top's sign-off on `layout-11`: the second build fails routing, drc and lvs on the patches that its ECO
-  dropped, electrical on one pin, and rebuilt and record, which wait for its hand-off views; the third build,
-  with the ECO mended, was not finished (signoff/pending top_signoff, runs/closure_layout11.rst);
+  dropped, electrical on one pin, and rebuilt and record, which wait for its hand-off views; the third build
+  failed in its ECO stage, and the ECO as of b75efb1 has not been built (signoff/pending top_signoff,
+  runs/closure_layout11.rst);
 - the top's core port registers, 43.4 ps about their mean at SS and 22.3 ps at FF against 20 ps, the control
   port registers' 25.9 and 22.2 ps, and the slices' 25.3 and 21.4 ps (signoff/pending). The delay cells slow
   more from FF to SS than the trunk's wire, so the balance cannot meet one target at both corners
