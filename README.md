@@ -89,7 +89,8 @@ Open:
   (runs/closure_layout11.rst, Port-register spread);
 - make budgets flags 17 port groups at SS and 9 at FF on layout-9 (runs/budgets_layout9.txt). Read port by port
   (runs/budgets_layout9_reading.txt), every group meets timing over the whole path, the least slack +5.7 ps;
-  no budget was changed, and make budgets was not read on the current layouts (signoff/pending);
+  no budget was changed. On the current layouts it flags 18 groups at SS and 7 at FF (runs/budgets_layout11.txt),
+  not yet read port by port (signoff/pending);
 - the partitions' timing models: on layout-9 their setup and hold tables agreed with the netlists within 0.5 ps at the written transitions and missed that bar at 96 ps by up to 0.96 ps from linear interpolation between table points. The current views have closer table points (8, 16, 32, 48, 80, 112, 160 and 256 ps), and make check-liberty was not run on them (signoff/pending, `make check-liberty`);
 - `make signoff` was not run end to end from an empty build folder on the current layouts.
 
