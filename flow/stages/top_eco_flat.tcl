@@ -17,25 +17,20 @@ if {[llength $lacking]} { error "eco flat hold: loaded drivers lack parasitics, 
 set prefixes [lmap instance [concat {*}[dict values $partition_instances]] { string cat $instance / }]
 set pins {}
 set inside 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -slack_max [expr {$eco_hold_floor - 0.01}]] {
-    set pin [$path_end pin]
-    if {[$pin is_top_level_port]} continue
-    set name [get_full_name $pin]
+foreach endpoint [late_hold_endpoints $eco_hold_floor] {
+    lassign $endpoint name slack
     set in_partition 0
     foreach prefix $prefixes {
         if {[string match $prefix* $name]} { set in_partition 1 }
     }
     if {$in_partition} {
         incr inside
-        puts [format "eco flat hold %s %s: %s at %.2f ps lies inside a partition" $role $mode $name \
-            [sta::time_sta_ui [$path_end slack]]]
+        puts [format "eco flat hold %s %s: %s at %.2f ps lies inside a partition" $role $mode $name $slack]
         continue
     }
-    lappend pins [list $name [sta::time_sta_ui [$path_end slack]]]
+    lappend pins $endpoint
 }
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco flat hold %s %s: worst hold %.2f ps, %d top endpoints under %.1f ps, %d inside partitions" \
     $role $mode $worst [llength $pins] $eco_hold_floor $inside]
-set channel [open $pin_file a]
-foreach pin $pins { puts $channel "flat_$role $mode [join $pin { }]" }
-close $channel
+append_late_hold_pins $pin_file flat_$role $mode $pins

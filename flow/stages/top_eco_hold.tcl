@@ -31,12 +31,7 @@ if {$::env(ECO_PASS) eq "check"} {
     read_spef $build_dir/eco_check.spef
     # The shift constraints leave scan_en free; the functional ones hold it, and the flow times its hold there.
     if {$mode eq "func"} { free_scan_enable }
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -slack_max [expr {$hold_floor - 0.01}]] {
-        set pin [$path_end pin]
-        if {[$pin is_top_level_port]} continue
-        lappend pins [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]]
-    }
+    set pins [late_hold_endpoints $hold_floor]
     set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "eco hold %s %s: worst hold %.2f ps, %d endpoints under %.1f ps" $role $mode $worst [llength $pins] \
         $hold_floor]
@@ -48,10 +43,8 @@ if {$::env(ECO_PASS) eq "check"} {
         set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
         puts "eco electrical $role: $slews slew and capacitance violations"
     }
-    set channel [open $pin_file a]
-    foreach pin $pins { puts $channel "$role $mode [join $pin { }]" }
-    if {$slews} { puts $channel "$role $mode electrical $slews" }
-    close $channel
+    if {$slews} { lappend pins [list electrical $slews] }
+    append_late_hold_pins $pin_file $role $mode $pins
     exit
 }
 

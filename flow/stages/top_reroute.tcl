@@ -15,6 +15,25 @@ set mend_setup_floor 35
 # The ECO's hold checks after its routes list every endpoint under this floor in ps, the most that a reroute
 # took from an endpoint on earlier layouts.
 set eco_hold_floor 2.0
+
+# The endpoints under the floor in the loaded session, each with its hold slack in ps; output ports, which the
+# top cannot buffer, are left out.
+proc late_hold_endpoints {floor} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -slack_max [expr {$floor - 0.01}]] {
+        set pin [$path_end pin]
+        if {[$pin is_top_level_port]} continue
+        lappend found [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]]
+    }
+    return $found
+}
+
+# Adds the endpoints to the list that the mend reads, a line each: the check's tag, its mode, pin and slack.
+proc append_late_hold_pins {path tag mode endpoints} {
+    set channel [open $path a]
+    foreach endpoint $endpoints { puts $channel "$tag $mode [join $endpoint { }]" }
+    close $channel
+}
 proc insert_hold_buffer {pin name {size 1}} {
     global hold_cells
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
