@@ -40,8 +40,13 @@ if {$::env(ECO_PASS) eq "check"} {
     # repair_design.
     set slews 0
     if {$role eq "slow" && $mode eq "func"} {
-        set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        set violators [electrical_violators]
+        set slews [llength $violators]
         puts "eco electrical $role: $slews slew and capacitance violations"
+        foreach violator $violators {
+            puts "eco electrical $role: [lindex $violator 0] slack [lindex $violator 1]"
+            lappend pins [list electrical:[lindex $violator 0] [lindex $violator 1]]
+        }
     }
     if {$slews} { lappend pins [list electrical $slews] }
     append_late_hold_pins $pin_file $role $mode $pins
@@ -56,6 +61,7 @@ set round $::env(ECO_ROUND)
 set last_round $::env(ECO_ROUNDS)
 set worst_slacks {}
 set electrical 0
+set electrical_pins {}
 if {[file exists $pin_file]} {
     set channel [open $pin_file]
     foreach line [split [string trim [read $channel]] \n] {
@@ -63,6 +69,10 @@ if {[file exists $pin_file]} {
         lassign $line role mode name slack
         if {$name eq "electrical"} {
             set electrical $slack
+            continue
+        }
+        if {[string match electrical:* $name]} {
+            lappend electrical_pins [string range $name [string length electrical:] end]
             continue
         }
         if {![dict exists $worst_slacks $name] || $slack < [dict get $worst_slacks $name]} {
@@ -131,11 +141,19 @@ dict for {name slack} $worst_slacks {
     puts [format "eco hold: %s at %.2f ps takes HB%d (setup %.1f ps)" $name $slack $chosen $setup]
     incr mended
 }
-# repair_design with no margins found the slew violation of the third build of the eleventh layout in each
-# round and changed no cell; with the ECO's own margins it had resized 5 cells and inserted 18 buffers on
-# 36 nets earlier in the same stage, so it takes those margins here too.
+# Each pin over its limit first has its net's driver sized up (upsize_driver in top_reroute.tcl), and
+# repair_design then runs with the ECO's own slew and capacitance margins: without margins it changed no cell in
+# the third build of the eleventh layout, and with them it left wire2379/A over its limit in the fourth.
 if {$electrical} {
     set_platform_dont_use
+    foreach name $electrical_pins {
+        set sized [upsize_driver $name]
+        if {$sized eq ""} {
+            puts "eco electrical: $name has no stronger driver"
+        } else {
+            puts "eco electrical: $name, driver [lindex $sized 0] from [lindex $sized 1] to [lindex $sized 2]"
+        }
+    }
     repair_design -slew_margin 20 -cap_margin 10
 }
 hold_scan_enable

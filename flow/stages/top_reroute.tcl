@@ -44,6 +44,76 @@ proc insert_hold_buffer {pin name {size 1}} {
         -buffer_name $name -net_name ${name}_net
 }
 
+# SLEW AND CAPACITANCE
+# The pins over their Liberty's transition or capacitance limit in the loaded session, each with its slack in
+# ps or fF, read from sign-off's own report of them; a report line that is not understood, or a count that differs
+# from the engine's, stops the stage.
+proc electrical_violators {} {
+    set found {}
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -digits 2
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)\s*$} $line -> pin slack]} {
+            error "electrical_violators: unread report line: $line"
+        }
+        lappend found [list $pin $slack]
+    }
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {[llength $found] != $count} {
+        error "electrical_violators: [llength $found] pins read from the report against $count violations"
+    }
+    return $found
+}
+
+# The cell that drives a pin's net, or the pin's own cell where it is an output, takes the cell of the same
+# function (the same name before its drive) and threshold voltage with at least twice its drive, the weakest
+# such (a BUFx3 becomes a BUFx6f), or the strongest where none has twice; the platform's unused cells are left
+# out. On the eleventh layout a BUFx3 drove 74 um to wire2379/A, 336.7 ps at SS against 320, and repair_design
+# with the ECO's margins left that net as it was in two mends.
+proc split_cell_name {cell_name} {
+    if {![regexp {^(.+?)x(\d*)(p(\d+))?(f)?_ASAP7_75t_(\w+)$} $cell_name -> base whole - fraction - flavour]} {
+        return {}
+    }
+    if {$whole eq ""} { set whole 0 }
+    set drive [expr {$fraction eq "" ? double($whole) : double("$whole.$fraction")}]
+    return [list $base $drive $flavour]
+}
+proc upsize_driver {pin_name} {
+    global dont_use_cells
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+    } else {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver] != 1} { return "" }
+    set inst [get_cells -of_objects $driver]
+    set cell_name [get_name [get_lib_cells -of_objects $inst]]
+    set parts [split_cell_name $cell_name]
+    if {![llength $parts]} { return "" }
+    lassign $parts base drive flavour
+    set chosen ""
+    set chosen_drive 0
+    foreach other [lsort -unique [lmap cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {get_name $cell}]] {
+        set unused 0
+        foreach pattern $dont_use_cells { if {[string match $pattern $other]} { set unused 1 } }
+        lassign [split_cell_name $other] other_base other_drive
+        if {$unused || $other_base ne $base || $other_drive <= $drive} continue
+        set doubled [expr {$other_drive >= 2 * $drive}]
+        set chosen_doubled [expr {$chosen_drive >= 2 * $drive}]
+        if {$chosen eq "" || ($doubled && (!$chosen_doubled || $other_drive < $chosen_drive)) ||
+            (!$doubled && !$chosen_doubled && $other_drive > $chosen_drive)} {
+            set chosen $other
+            set chosen_drive $other_drive
+        }
+    }
+    if {$chosen eq ""} { return "" }
+    replace_cell [get_full_name $inst] $chosen
+    return [list [get_full_name $inst] $cell_name $chosen]
+}
+
 # LEGALIZATION
 # Cells that the repair left alone are locked while the new and resized cells are legalized. The strips and
 # channels leave few free sites beside the pins, so a new cell may move as far as in the repair stage.
