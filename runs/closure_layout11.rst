@@ -89,6 +89,39 @@ b75efb1 while the mend's session was reading it, and the session read part of th
 check, the final stage, the views and sign-off were therefore not run, and the build folder's final database
 is still build 2's. A script must not be edited while a stage that reads it is running.
 
+Builds 4 and 5: slew after the ECO's reroutes
+---------------------------------------------
+
+Build 4 (019187f, the mend's repair_design with the ECO's margins) repeated the ECO's first pass and its first
+mend as builds 2 and 3 did. Its check at SS found `wire2379/A` over its limit after the first and the second
+mend. Read on a copy of its database after the second mend: `place1509`, a BUFx3, drives 74 um of wire (39.6 fF)
+to `wire2379/A`, 336.7 ps at SS against 320 ps; repair_design, with its margins, reported 22 slew violations and
+buffered 21 nets in each mend, but not this one. The stage was stopped in its third round.
+
+Build 5 (d5c9eee) lists each pin over its limit in the check at SS and gives the driver of its net the cell of the
+same function and threshold voltage with twice the drive before repair_design. Its rounds:
+
+===== =================================================== ==================================================
+round check (worst hold; slew and capacitance at SS)        mend
+===== =================================================== ==================================================
+1     as build 2: hold -12.0 ps flat at FF; wire2379/A     14 hold buffers (HB1 to HB4); place1509 to BUFx6f;
+      at 336.7 ps                                          repair_design buffered 26 nets
+2     hold clean on the views; flat +0.31 ps at FF shift    1 hold buffer
+      (ob_data_reg[135]/D); no slew violation
+3     21 scan-enable pins over 320 ps (up to 329.3 ps),     4 hold buffers; the scan-enable driver, a BUFx24,
+      all on one net; flat +1.48 ps at FF                  had no stronger cell, so the net was left
+4     no slew violation; flat +1.88 ps at FF               1 hold buffer
+      (ob_data_reg[227]/D)
+5     `wire2806/A` at 324.4 ps; hold +5.89 ps at SS,       none (the last round only checks)
+      +2.33 ps at FF, flat and on the views
+===== =================================================== ==================================================
+
+The scan-enable net of round 3 is driven by a BUFx24 and carries 81 SE pins over 5.5 kohm of wire: the wire, not
+the driver, sets its slew. Every mend reroutes each signal net, and each reroute moves the slews of nets that
+no mend touched: `wire2806/A`, behind a BUFx3, read 300.5 ps at SS after the first mend, 319.2 ps after the
+second and 324.4 ps after the fourth (probes on copies of the databases). A mend that mends only the pins over
+the limit leaves the next route to push others over it.
+
 Figures of build 2
 ------------------
 

@@ -43,8 +43,12 @@ if {$::env(ECO_PASS) eq "check"} {
         set violators [electrical_violators]
         set slews [llength $violators]
         puts "eco electrical $role: $slews slew and capacitance violations"
-        foreach violator $violators {
-            puts "eco electrical $role: [lindex $violator 0] slack [lindex $violator 1]"
+        foreach violator $violators { puts "eco electrical $role: [lindex $violator 0] slack [lindex $violator 1]" }
+        # Each mend reroutes every signal net, and on the eleventh layout that took wire2806/A from under 288 ps
+        # after one mend to 324.4 ps after the second next. The mend is therefore given every pin over the guard,
+        # not only those over the limit.
+        set_max_transition $eco_slew_guard [current_design]
+        foreach violator [electrical_violators] {
             lappend pins [list electrical:[lindex $violator 0] [lindex $violator 1]]
         }
     }
@@ -141,19 +145,13 @@ dict for {name slack} $worst_slacks {
     puts [format "eco hold: %s at %.2f ps takes HB%d (setup %.1f ps)" $name $slack $chosen $setup]
     incr mended
 }
-# Each pin over its limit first has its net's driver sized up (upsize_driver in top_reroute.tcl), and
-# repair_design then runs with the ECO's own slew and capacitance margins: without margins it changed no cell in
-# the third build of the eleventh layout, and with them it left wire2379/A over its limit in the fourth.
+# Each net with a pin over the slew guard at SS is mended (mend_electrical in top_reroute.tcl) before the reroute;
+# where a pin is over its limit, repair_design then runs with the ECO's own slew and capacitance margins: without
+# margins it changed no cell in the third build of the eleventh layout, and with them it left wire2379/A over its
+# limit in the fourth.
+set_platform_dont_use
+foreach line [mend_electrical $electrical_pins eco_slew_9$round] { puts "eco electrical: $line" }
 if {$electrical} {
-    set_platform_dont_use
-    foreach name $electrical_pins {
-        set sized [upsize_driver $name]
-        if {$sized eq ""} {
-            puts "eco electrical: $name has no stronger driver"
-        } else {
-            puts "eco electrical: $name, driver [lindex $sized 0] from [lindex $sized 1] to [lindex $sized 2]"
-        }
-    }
     repair_design -slew_margin 20 -cap_margin 10
 }
 hold_scan_enable

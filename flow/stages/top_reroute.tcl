@@ -45,6 +45,8 @@ proc insert_hold_buffer {pin name {size 1}} {
 }
 
 # SLEW AND CAPACITANCE
+# The ECO's hold check at SS hands the mend every pin over this slew in ps, 85% of the kit's 320 ps at SS.
+set eco_slew_guard 272
 # The pins over their Liberty's transition or capacitance limit in the loaded session, each with its slack in
 # ps or fF, read from sign-off's own report of them; a report line that is not understood, or a count that differs
 # from the engine's, stops the stage.
@@ -67,11 +69,10 @@ proc electrical_violators {} {
     return $found
 }
 
-# The cell that drives a pin's net, or the pin's own cell where it is an output, takes the cell of the same
-# function (the same name before its drive) and threshold voltage with at least twice its drive, the weakest
-# such (a BUFx3 becomes a BUFx6f), or the strongest where none has twice; the platform's unused cells are left
-# out. On the eleventh layout a BUFx3 drove 74 um to wire2379/A, 336.7 ps at SS against 320, and repair_design
-# with the ECO's margins left that net as it was in two mends.
+# A driving pin's cell takes the cell of the same function (the same name before its drive) and threshold
+# voltage with at least twice its drive, the weakest such (a BUFx3 becomes a BUFx6f), or the strongest where none
+# has twice; the platform's unused cells are left out. On the eleventh layout a BUFx3 drove 74 um to wire2379/A,
+# 336.7 ps at SS against 320, and repair_design with the ECO's margins left that net as it was in two mends.
 proc split_cell_name {cell_name} {
     if {![regexp {^(.+?)x(\d*)(p(\d+))?(f)?_ASAP7_75t_(\w+)$} $cell_name -> base whole - fraction - flavour]} {
         return {}
@@ -80,15 +81,8 @@ proc split_cell_name {cell_name} {
     set drive [expr {$fraction eq "" ? double($whole) : double("$whole.$fraction")}]
     return [list $base $drive $flavour]
 }
-proc upsize_driver {pin_name} {
+proc upsize_driver {driver} {
     global dont_use_cells
-    set pin [get_pins $pin_name]
-    if {[get_property $pin direction] eq "output"} {
-        set driver $pin
-    } else {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    if {[llength $driver] != 1} { return "" }
     set inst [get_cells -of_objects $driver]
     set cell_name [get_name [get_lib_cells -of_objects $inst]]
     set parts [split_cell_name $cell_name]
@@ -111,7 +105,68 @@ proc upsize_driver {pin_name} {
     }
     if {$chosen eq ""} { return "" }
     replace_cell [get_full_name $inst] $chosen
-    return [list [get_full_name $inst] $cell_name $chosen]
+    return "driver [get_full_name $inst] from $cell_name to $chosen"
+}
+
+# Each net with a pin over its limit is mended once. Its driver is sized up where it can be. Where the driver is
+# already the strongest of its kind, the net's resistance is the cause: on the fifth build of the eleventh layout
+# a BUFx24 drove 81 scan-enable pins over 5.5 kohm of wire, and 21 of them read up to 329.3 ps at SS. The pins
+# over the limit then take a BUFx6f of the driver's threshold voltage of their own, at their centroid. Returns a
+# line for each net.
+proc mend_electrical {pin_names name_prefix} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set nets [dict create]
+    set block [ord::get_db_block]
+    foreach pin_name $pin_names {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin]} {
+            set net_name [get_full_name [get_nets -of_objects $pin]]
+        } else {
+            # A port of the top.
+            set net_name [[[$block findBTerm $pin_name] getNet] getName]
+        }
+        dict lappend nets $net_name $pin_name
+    }
+    set lines {}
+    set count 0
+    dict for {net_name names} $nets {
+        set net [get_nets $net_name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            lappend lines "$net_name: no single driving cell, left"
+            continue
+        }
+        set sized [upsize_driver $driver]
+        if {$sized ne ""} {
+            lappend lines "$net_name: $sized"
+            continue
+        }
+        set loads {}
+        foreach name $names {
+            if {$name ne [get_full_name $driver] && [llength [get_pins -quiet $name]]} { lappend loads $name }
+        }
+        if {![llength $loads]} {
+            lappend lines "$net_name: no stronger driver, left"
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach name $loads {
+            lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        # A partition's output takes the top's main threshold voltage.
+        set flavour [lindex [split_cell_name [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]] 2]
+        if {$flavour eq ""} { set flavour [main_flavour] }
+        set name ${name_prefix}$count
+        incr count
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$flavour -load_pins [get_pins $loads] \
+            -location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+        lappend lines "$net_name: driver at its strongest, [llength $loads] pins moved to $name (BUFx6f_ASAP7_75t_$flavour)"
+    }
+    return $lines
 }
 
 # LEGALIZATION
