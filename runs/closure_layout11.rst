@@ -122,6 +122,44 @@ no mend touched: `wire2806/A`, behind a BUFx3, read 300.5 ps at SS after the fir
 second and 324.4 ps after the fourth (probes on copies of the databases). A mend that mends only the pins over
 the limit leaves the next route to push others over it.
 
+Build 5's sign-off run, without --record and before its hand-off views (runs/volery_cce/signoff_layout11_build5.txt),
+passes 28 checks, routing, drc and lvs among them, so writing the database before each extraction kept the
+router's patches. It fails electrical on `wire2806/A` alone (324.4 ps at SS in both modes, as the ECO's last check
+read it), and rebuilt and record, which wait for the hand-off views. Its clocks check reads 49.0 ps at TT
+(`u_noc_read/stale_reg[6]/CLK`, 0 of 4,688 pins over 60 ps) and port skew within its limits; its slack check
+setup 0.0 ps at SS (the lockup latch that borrows), output setup +12.3 ps at SS (`u_seq/scan_out[1]` to
+`scan_out[17]`), hold +5.9 ps at SS and +2.3 ps at FF in both modes.
+
+Figures of build 5
+------------------
+
+Flat timing (runs/volery_cce/flat_timing_layout11.txt) fails func setup at SS by 0.9 ps on one path, from
+`u_seq/u_issue/read_line_reg[5]` through six top buffers to the output `scan_out[17]`, whose budget flat timing
+measures from `noc_wr_data_reg[222]`, a top register clocked 1,409.9 ps after the edge; sign-off's slack check on
+the views reads the same port at +12.3 ps. The ECO checks hold and slew after each reroute, not setup. The rest
+passes: func hold +5.9 ps at SS and +2.3 ps at FF, shift hold +3.4 and +2.3 ps, `scan_en` setup +2,059.5 ps at SS
+and hold +17.1 ps at SS and +10.0 ps at FF.
+
+make clock-table (runs/volery_cce/clock_table_layout11.txt): insertion at most 530.6 ps at SS, core skew 82.1 ps
+at SS and 49.3 ps at FF, SRAM clock pins all before their level's flop mean; the port registers still miss 20 ps:
+the top's core ports -43.0 ps at SS and -22.1 ps at FF, the control ports +25.9 and +22.2 ps, each slice -25.3
+and -21.4 ps. make figures (runs/volery_cce/figures_layout11.txt): the top's hold buffers are 6.39% of its
+standard-cell area, 4.92% over every level; 117,577 cells over every level. make scan-inputs passes. Not run on
+build 5: the power checks, check-scan, check-four-state, the analyses, budgets and pictures.
+
+Build 6: the slew guard
+-----------------------
+
+The ECO as of ab59d7e hands the mend every pin over 272 ps at SS (85% of the limit), and the mend treats each net
+once: a stronger driver where there is one, else a BUFx6f for the listed pins. On copies of build 5's databases
+the split cleared the scan-enable net, and a mend of the 19 nets over the guard after the fourth mend left no pin
+over 320 ps and 17 over 272 (from 71). Build 6 started from the same routed database. Its first mend took the
+same 14 hold buffers, sized up 18 drivers and gave the late pins of three scan-enable nets a buffer of their own,
+and its second mend one hold buffer, two drivers and one such buffer; the checks after the first and second mends read no slew or
+capacitance violation at SS, hold on the views +5.46 and +5.76 ps at SS and +3.45 and +3.53 ps at FF, and flat
+hold at FF +0.88 and +1.01 ps (under the ECO's 2 ps floor, so mended). Its later rounds, final stage, views and
+sign-off were not run in this pass.
+
 Figures of build 2
 ------------------
 

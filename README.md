@@ -7,25 +7,23 @@ the local NoC. It is built in ASAP7 for a 1.125 GHz core clock (889 ps at SS, 0.
 partitions (`cce_slice`, `u_slice0` to `u_slice3`) and a sequencer partition (`cce_seq`, `u_seq`) under the top
 level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
 
-![Routed top level (layout-11, second build): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final.png)
+![Routed top level (layout-11, fifth build): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final.png)
 
 **Status: the top is not signed off.** The partitions are signed off: the slice's `layout-10` and the
 sequencer's `layout-5` (both built at 80d88d0) each have **SIGNOFF PASS** with `--record`, 28 checks
 (runs/cce_slice/signoff_layout10.txt, runs/cce_seq/signoff_layout5.txt). The top was rebuilt from its clock tree
-as `layout-11` for the clock-pin slew that failed its sign-off on `layout-10` (71.9 ps against 60 ps at TT behind
-`clock_gate_1`); runs/closure_layout11.rst records the cause, the fix and the three builds. On the second build
-(87f0027) the clock pins read at most 49.9 ps at TT in sign-off's clocks check, and flat timing passes in both
-modes at SS and FF (runs/volery_cce/flat_timing_layout11.txt), but its sign-off run failed routing, drc and lvs
-(the ECO wrote its database after an extraction that dropped the detailed router's patches) and electrical (one
-pin at 334 ps against 320 ps at SS after the ECO's last reroute), besides rebuilt and record, which wait for the
-hand-off views (runs/volery_cce/signoff_layout11_build2.txt). The third build (1d513ce), with the ECO writing its
-database before each extraction, repeated build 2's ECO rounds and then failed in its last mend, because the
-mend's script was edited while the stage ran; its mend had also left the slew violation unchanged, which
-b75efb1 addresses and no build has yet run. The committed handoff/ files are still layout-9's. Unless a row says otherwise, the top's figures below are those of the second build of
-`layout-11`, and the partitions' those of the layouts above. Open, each in signoff/pending: the top's sign-off,
-the core port-register spread (top -43.4 ps at SS, slices -25.3 ps) and the control port registers' (+25.9 ps at
-SS, +22.2 ps at FF), the port-budget flags, and the timing models' interpolation (not checked on the current
-views). Release 1.0 (4bee718) holds layout-7.
+as `layout-11` for the clock-pin slew that failed its sign-off on `layout-10`; runs/closure_layout11.rst records
+the cause, the fix and the builds. Its fifth build (ECO at d5c9eee) passes every check of a sign-off run without
+`--record` but electrical, on one pin (`wire2806/A`, 324.4 ps against 320 ps at SS after the ECO's last reroute),
+and rebuilt and record, which wait for its hand-off views (runs/volery_cce/signoff_layout11_build5.txt): routing,
+drc and lvs pass, the clock pins read at most 49.0 ps at TT, and hold is +5.9 ps at SS and +2.3 ps at FF on the
+partitions' views. Flat timing on that build fails func setup at SS by 0.9 ps on one path, `u_seq` to the output
+`scan_out[17]`, which sign-off's slack check, on the views, passes at +12.3 ps. The ECO as of ab59d7e, which
+mends every net over 85% of the slew limit before each reroute, has not been built to the end. The committed
+handoff/ files are still layout-9's. Unless a row says otherwise, the top's figures below are those of the fifth
+build of `layout-11`, and the partitions' those of the layouts above. Open, each in signoff/pending: the top's
+sign-off, flat timing, the core port-register spread (top -43.0 ps at SS and -22.1 ps at FF, slices -25.3 and
+-21.4 ps) and the control port registers' (+25.9 and +22.2 ps), and the port-budget flags. Release 1.0 (4bee718) holds layout-7.
 
 ## Targets and results
 
@@ -34,30 +32,30 @@ layouts are those above.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS (28 checks each); top **not signed off** on layout-11 (second build fails routing, drc, lvs, electrical, rebuilt, record); the top's last PASS was layout-9 (30 checks) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
+| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS (28 checks each); top **not signed off** on layout-11 (fifth build, without --record: 28 checks pass, electrical fails on one pin, rebuilt and record wait for hand-off views); the top's last PASS was layout-9 (30 checks) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
 | store and load throughput | at least 64 B a cycle | 64 B a cycle each, on eleven shares of 32 to 128 chunks posted back to back | bench `workload` in sign-off |
 | 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | as above |
 | group-complete to first load request | at most 16 cycles | 13 cycles | as above |
 | setup and hold in each partition, extracted, both modes | no violation | slice +16.8 ps setup, +4.8 ps hold; sequencer +1.7 ps, +9.2 ps | partition sign-off (slice layout-10, sequencer layout-5) |
-| setup and hold at the top, on the partitions' views | no violation | setup 0.0 ps at SS (a lockup latch that borrows), hold +5.3 ps at SS and +3.2 ps at FF, in func and in shift | top sign-off, slack check (second build of layout-11, without --record) |
-| setup and hold flat across both levels | no violation | func: setup 0.0 ps at SS (a lockup latch borrowing; next +1.7 ps), hold +3.3 ps at SS and +3.2 ps at FF; shift: hold +5.3 ps at SS and +3.2 ps at FF, `scan_en` setup +2,168.8 ps at SS and hold +12.0 ps at FF | `make flat-timing`, runs/volery_cce/flat_timing_layout11.txt |
-| core insertion, root to any clock pin | at most 595 ps | 529.5 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout11.txt |
-| control insertion | at most 714 ps | 506.2 ps at SS | as above |
-| core skew across both levels | at most 100 ps | 81.5 ps at SS, 49.1 ps at FF | as above |
-| clock pin slew at TT | at most 60 ps | 49.9 ps at `u_noc_read/stale_reg[6]/CLK` (71.9 ps on layout-10) | top sign-off, clocks check (second build of layout-11) |
-| port registers about their mean | within 20 ps (plan); 44.45 ps (core) and 88.9 ps (control) in sign-off | top core 43.4 ps at SS and 22.3 ps at FF (**open**), top control 25.9 and 22.2 ps (**open**), slices 25.3 and 21.4 ps (**open**), sequencer 15.3 ps; sign-off's port skew passes | as above |
+| setup and hold at the top, on the partitions' views | no violation | setup 0.0 ps at SS (a lockup latch that borrows), hold +5.9 ps at SS and +2.3 ps at FF, in func and in shift | top sign-off, slack check (fifth build of layout-11, without --record) |
+| setup and hold flat across both levels | no violation | func: setup **-0.9 ps** at SS (`u_seq/u_issue/read_line_reg[5]` to `scan_out[17]`, **open**), hold +5.9 ps at SS and +2.3 ps at FF; shift: hold +3.4 ps at SS and +2.3 ps at FF, `scan_en` setup +2,059.5 ps at SS and hold +10.0 ps at FF | `make flat-timing`, runs/volery_cce/flat_timing_layout11.txt |
+| core insertion, root to any clock pin | at most 595 ps | 530.6 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout11.txt |
+| control insertion | at most 714 ps | 506.8 ps at SS | as above |
+| core skew across both levels | at most 100 ps | 82.1 ps at SS, 49.3 ps at FF | as above |
+| clock pin slew at TT | at most 60 ps | 49.0 ps at `u_noc_read/stale_reg[6]/CLK` (71.9 ps on layout-10) | top sign-off, clocks check (fifth build of layout-11) |
+| port registers about their mean | within 20 ps (plan); 44.45 ps (core) and 88.9 ps (control) in sign-off | top core 43.0 ps at SS and 22.1 ps at FF (**open**), top control 25.9 and 22.2 ps (**open**), slices 25.3 and 21.4 ps (**open**), sequencer 15.3 ps; sign-off's port skew passes | as above |
 | SRAM clock pins | at or before their level's flop mean | all 36 | as above |
-| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 6.41%, 4.92% over every level | `make figures`, runs/volery_cce/figures_layout11.txt |
-| idle power against full load | at most 15% | 11.53%: 6.82 mW against 59.12 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout11.txt |
+| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 6.39%, 4.92% over every level | `make figures`, runs/volery_cce/figures_layout11.txt |
+| idle power against full load | at most 15% | 11.53%: 6.82 mW against 59.12 mW of standard cells (second build of layout-11) | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout11.txt |
 | SLVT share of cells | at most 32% | 8.47% slice, 6.67% sequencer, 6.00% top | `make figures` |
 | utilization at the start | 53% per partition | 53.1% slice, 52.6% sequencer | as above |
 | channels between partitions | at most 12 um | 10.46 to 10.57 um | as above |
 | die area at the outline of RTL freeze | slice 6,730, sequencer 12,920, top 58,200 um2 | slice 6,721.4 (50.60 x 132.84 um), sequencer 12,905, top 58,113 | sign-off `goals` |
-| static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59% (their sign-off on layout-10 and layout-5), top 1.30% (VSS; second build of layout-11) | sign-off `ir` |
-| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power`, runs/volery_cce/idle_power_layout11.txt |
-| size against the estimate of 118,000 cells | estimate | 117,568 cells over every level on these layouts; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
+| static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59% (their sign-off on layout-10 and layout-5), top 1.30% (VSS; fifth build of layout-11) | sign-off `ir` |
+| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 (second build of layout-11) | `make sram-power`, runs/volery_cce/idle_power_layout11.txt |
+| size against the estimate of 118,000 cells | estimate | 117,577 cells over every level on these layouts; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
 | coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.4% of branches | top sign-off |
-| scan shift through every chain | every chain | slice 4, sequencer 4 (layout-10 and layout-5), top 24 chains (30,093 flops with the partitions, layout-11) pass | `make check-scan` |
+| scan shift through every chain | every chain | slice 4, sequencer 4 (layout-10 and layout-5), top 24 chains (30,093 flops with the partitions, second build of layout-11) pass | `make check-scan` |
 | four-state reset simulation | no control output unknown | pass | `make check-four-state` |
 | scan-input false paths | proved | pass; 74 cells on them, none from setup repair, and without the false path 11 of the 24 would miss setup at SS (worst -106.9 ps) | `make scan-inputs`; `make scan-paths`, runs/volery_cce/scan_paths.txt |
 
@@ -73,25 +71,30 @@ count (96, the value now set), and the sequencer about 39,000 against 20,000. ru
 Closed: the specification, interface and partition documents, the design review table, the protocol and
 pipeline models, the reference model, the RTL, the testbench with its twelve runs and three extra runs, the mutant
 bars at every level, the scan shift and four-state simulations, the constraints of every level and mode, every
-level's layout and GDS, sign-off of the slice and the sequencer (SIGNOFF PASS), flat timing across both levels
-in both modes, the clock-pin slew at the top, insertion and skew, the hold-buffer share at every level and over
-the block, and the SLVT, utilization, channel and die-area targets.
+level's layout and GDS, sign-off of the slice and the sequencer (SIGNOFF PASS), flat hold across both levels in
+both modes, the clock-pin slew at the top, insertion and skew, the hold-buffer share at every level and over the
+block, and the SLVT, utilization, channel and die-area targets.
 
 Open:
 
-- the top's sign-off on `layout-11`: the second build fails routing, drc and lvs on the patches that its ECO
-  dropped, electrical on one pin, and rebuilt and record, which wait for its hand-off views; the third build
-  failed in its ECO stage, and the ECO as of b75efb1 has not been built (signoff/pending top_signoff,
+- the top's sign-off on `layout-11`: the fifth build fails electrical on one pin (`wire2806/A`, 324.4 ps against
+  320 ps at SS), and rebuilt and record, which wait for its hand-off views; the ECO as of ab59d7e, which mends every
+  net over 85% of the slew limit before each reroute, has not been built to its end (signoff/pending top_signoff,
   runs/closure_layout11.rst);
-- the top's core port registers, 43.4 ps about their mean at SS and 22.3 ps at FF against 20 ps, the control
+- flat timing on that build: func setup at SS misses by 0.9 ps on the path from `u_seq` to `scan_out[17]`, which
+  sign-off's slack check on the views passes at +12.3 ps (signoff/pending flat_timing);
+- the top's core port registers, 43.0 ps about their mean at SS and 22.1 ps at FF against 20 ps, the control
   port registers' 25.9 and 22.2 ps, and the slices' 25.3 and 21.4 ps (signoff/pending). The delay cells slow
   more from FF to SS than the trunk's wire, so the balance cannot meet one target at both corners
   (runs/closure_layout11.rst, Port-register spread);
 - make budgets flags 17 port groups at SS and 9 at FF on layout-9 (runs/budgets_layout9.txt). Read port by port
   (runs/budgets_layout9_reading.txt), every group meets timing over the whole path, the least slack +5.7 ps;
-  no budget was changed. On the current layouts it flags 18 groups at SS and 7 at FF (runs/budgets_layout11.txt),
-  not yet read port by port (signoff/pending);
-- the partitions' timing models: on layout-9 their setup and hold tables agreed with the netlists within 0.5 ps at the written transitions and missed that bar at 96 ps by up to 0.96 ps from linear interpolation between table points. The current views have closer table points (8, 16, 32, 48, 80, 112, 160 and 256 ps), and make check-liberty was not run on them (signoff/pending, `make check-liberty`);
+  no budget was changed. On the second build of layout-11 it flags 18 groups at SS and 7 at FF
+  (runs/budgets_layout11.txt), not yet read port by port, and it was not run on the fifth (signoff/pending);
+- the timing models: the partitions' views of layout-10 and layout-5 agree with their netlists within 1% or
+  0.5 ps at SS, TT and FF, at the written transitions and at 96 ps (scripts/liberty_check.tcl run by hand,
+  runs/liberty_layout10.txt); the top's views of layout-11 were not checked, and `make check-liberty` was not run
+  (signoff/pending liberty_views);
 - `make signoff` was not run end to end from an empty build folder on the current layouts.
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
