@@ -157,8 +157,15 @@ over 320 ps and 17 over 272 (from 71). Build 6 started from the same routed data
 same 14 hold buffers, sized up 18 drivers and gave the late pins of three scan-enable nets a buffer of their own,
 and its second mend one hold buffer, two drivers and one such buffer; the checks after the first and second mends read no slew or
 capacitance violation at SS, hold on the views +5.46 and +5.76 ps at SS and +3.45 and +3.53 ps at FF, and flat
-hold at FF +0.88 and +1.01 ps (under the ECO's 2 ps floor, so mended). Its later rounds, final stage, views and
-sign-off were not run in this pass.
+hold at FF +0.88 and +1.01 ps (under the ECO's 2 ps floor, so mended). The third mend took 9 hold buffers; the
+fourth check read no slew or capacitance violation and flat hold at FF under 2 ps at 4 endpoints, which the
+fourth mend buffered, splitting one more scan-enable net. The fifth check, the last, read no endpoint under 2 ps
+at any corner or mode, views or flat (worst hold +4.98 ps at SS and +2.22 ps at FF flat), and no slew or
+capacitance violation at SS, so the ECO ended clean for the first time on this layout. Build 6 was run in a build
+folder of its own with the scripts of ab59d7e; its final stage ended (132 s), and its views, flat timing and
+sign-off were not run in this pass. A make handoff in the main build folder after ab59d7e started the ECO again
+there, since its scripts had changed, and was stopped: that folder's ECO database is no longer build 5's, while
+its final database, GDS, netlist and SPEF still are.
 
 Figures of build 2
 ------------------

@@ -18,8 +18,9 @@ the cause, the fix and the builds. Its fifth build (ECO at d5c9eee) passes every
 and rebuilt and record, which wait for its hand-off views (runs/volery_cce/signoff_layout11_build5.txt): routing,
 drc and lvs pass, the clock pins read at most 49.0 ps at TT, and hold is +5.9 ps at SS and +2.3 ps at FF on the
 partitions' views. Flat timing on that build fails func setup at SS by 0.9 ps on one path, `u_seq` to the output
-`scan_out[17]`, which sign-off's slack check, on the views, passes at +12.3 ps. The ECO as of ab59d7e, which
-mends every net over 85% of the slew limit before each reroute, has not been built to the end. The committed
+`scan_out[17]`, which sign-off's slack check, on the views, passes at +12.3 ps. A sixth build, with the ECO
+as of ab59d7e, which mends every net over 85% of the slew limit before each reroute, ended its ECO with no hold
+endpoint under 2 ps and no slew violation; its views, flat timing and sign-off were not run. The committed
 handoff/ files are still layout-9's. Unless a row says otherwise, the top's figures below are those of the fifth
 build of `layout-11`, and the partitions' those of the layouts above. Open, each in signoff/pending: the top's
 sign-off, flat timing, the core port-register spread (top -43.0 ps at SS and -22.1 ps at FF, slices -25.3 and
@@ -78,9 +79,9 @@ block, and the SLVT, utilization, channel and die-area targets.
 Open:
 
 - the top's sign-off on `layout-11`: the fifth build fails electrical on one pin (`wire2806/A`, 324.4 ps against
-  320 ps at SS), and rebuilt and record, which wait for its hand-off views; the ECO as of ab59d7e, which mends every
-  net over 85% of the slew limit before each reroute, has not been built to its end (signoff/pending top_signoff,
-  runs/closure_layout11.rst);
+  320 ps at SS), and rebuilt and record, which wait for its hand-off views; a sixth build with the ECO as of ab59d7e,
+  which mends every net over 85% of the slew limit before each reroute, ended its ECO clean, and its views, flat
+  timing and sign-off were not run (signoff/pending top_signoff, runs/closure_layout11.rst);
 - flat timing on that build: func setup at SS misses by 0.9 ps on the path from `u_seq` to `scan_out[17]`, which
   sign-off's slack check on the views passes at +12.3 ps (signoff/pending flat_timing);
 - the top's core port registers, 43.0 ps about their mean at SS and 22.1 ps at FF against 20 ps, the control
