@@ -44,9 +44,9 @@ if {$::env(ECO_PASS) eq "check"} {
         set slews [llength $violators]
         puts "eco electrical $role: $slews slew and capacitance violations"
         foreach violator $violators { puts "eco electrical $role: [lindex $violator 0] slack [lindex $violator 1]" }
-        # Each mend reroutes every signal net, and on the eleventh layout that took wire2806/A from under 288 ps
-        # after one mend to 324.4 ps after the second next. The mend is therefore given every pin over the guard,
-        # not only those over the limit.
+        # Each mend reroutes every signal net, and on the eleventh layout that took wire2806/A, on a net that no
+        # mend touched, from 300.5 ps after the first mend to 319.2 ps after the second and 324.4 ps after the
+        # fourth. The mend is therefore given every pin over the guard, not only those over the limit.
         set_max_transition $eco_slew_guard [current_design]
         foreach violator [electrical_violators] {
             lappend pins [list electrical:[lindex $violator 0] [lindex $violator 1]]

@@ -108,11 +108,11 @@ proc upsize_driver {driver} {
     return "driver [get_full_name $inst] from $cell_name to $chosen"
 }
 
-# Each net with a pin over its limit is mended once. Its driver is sized up where it can be. Where the driver is
-# already the strongest of its kind, the net's resistance is the cause: on the fifth build of the eleventh layout
-# a BUFx24 drove 81 scan-enable pins over 5.5 kohm of wire, and 21 of them read up to 329.3 ps at SS. The pins
-# over the limit then take a BUFx6f of the driver's threshold voltage of their own, at their centroid. Returns a
-# line for each net.
+# Each net with a listed pin (over the slew guard, or over a limit) is mended once. Its driver is sized up where
+# it can be. Where the driver is already the strongest of its kind, the net's resistance is the cause: on the fifth
+# build of the eleventh layout a BUFx24 drove 81 scan-enable pins over 5.5 kohm of wire, and 21 of them read up to
+# 329.3 ps at SS. The listed pins then take a BUFx6f of the driver's threshold voltage of their own, at their
+# centroid. Returns a line for each net.
 proc mend_electrical {pin_names name_prefix} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set nets [dict create]
