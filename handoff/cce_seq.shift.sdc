@@ -14,8 +14,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # MODE
-# Shift enable selects the scan input of every flip-flop and holds every clock gate open, the entry gate too.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan flip-flop and clock gate test enable are timed with the
+# other shift inputs. The functional paths, which it selects away in shift, are timed here as well.
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

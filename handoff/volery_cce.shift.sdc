@@ -17,8 +17,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # In shift the control gate is held open, so the control domain takes the undivided clock.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Shift enable selects the scan input of every flip-flop and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan flip-flop and clock gate test enable are timed with the
+# other shift inputs. The functional paths, which it selects away in shift, are timed here as well.
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
