@@ -8,10 +8,11 @@ its west side. The behaviour at every pin is given in *Volery-CCE interface*. Th
 needs to place, clock, reset, time, test and power each instance.
 
 Every figure below names the make target that produced it. Unless a row says otherwise, the figures come from the
-slice's layout-9 and the sequencer's layout-4, built at commit 1a7b1bc and rebuilt unchanged at 0ccef2e, and the
-top's layout-9, built at commit 0ccef2e on the partitions' views, which the hand-off folder holds. Every level has SIGNOFF PASS on these layouts. Later layouts (the slice's layout-10, the sequencer's layout-5 and the top's layout-11, whose sign-off is open) have not been handed off, and the README gives their figures. The commit at which each check read those layouts, where
-its record gives one, is listed under Sources of the figures at the end. A rebuild at a later commit will
-replace them, and the tables are arranged so that each figure can be replaced in place.
+slice's layout-10 and the sequencer's layout-5, both built at commit 80d88d0, and the seventh build of the top's
+layout-11, built at commit a0bcf4a on the partitions' views. These are the layouts of this hand-off. The slice and
+the sequencer have SIGNOFF PASS on them, and so has the top, with both partitions in place. The commit at which each check read
+those layouts, where its record gives one, is listed under Sources of the figures at the end. A rebuild at a later
+commit will replace them, and the tables are arranged so that each figure can be replaced in place.
 
 Outline and pins
 ----------------
@@ -25,8 +26,8 @@ signal pins                   3,209                     abstract, `make handoff`
 supply pins                   `VDD`, `VSS`, on M9       abstract, `make handoff`
 ============================= ========================= ===================================================
 
-The outline of the top's layout-9 is the frozen one. The flow holds the slice at its frozen outline, and the slice's
-layout-9 is 50.60 x 132.84 um.
+The outline of the top's layout-11 is the frozen one. The flow holds the slice at its frozen outline, and the
+slice's layout-10 is 50.60 x 132.84 um.
 
 Pins stand on the outline and reach 0.192 um into it. Positions are measured along the edge from the south-west
 corner.
@@ -80,14 +81,14 @@ written with no driving cell on `clk`, so the chip adds its own clock driver onc
 =============================================== ========== ========== ========== ======== =====================
 figure                                          SS         TT         FF         limit    make target
 =============================================== ========== ========== ========== ======== =====================
-earliest sink, model's minimum path (rise)      447.5 ps   347.0 ps   291.7 ps            `make handoff`
-latest sink, model's maximum path (rise)        519.2 ps   421.7 ps   370.8 ps            `make handoff`
-latest core sink, flat routed timing            520.4 ps              368.2 ps   595 ps   `make clock-table`
-latest control sink, flat routed timing         487.6 ps              321.8 ps   714 ps   `make clock-table`
-core skew across both levels                    58.2 ps               68.8 ps    100 ps   `make clock-table`
-mean of the top's 2,915 core port registers     494.0 ps              335.7 ps            `make clock-table`
-mean of the top's 51 control port registers     486.9 ps              319.1 ps            `make clock-table`
-`clk` pin capacitance                           2.80 fF    3.00 fF    3.30 fF             `make handoff`
+earliest sink, model's minimum path (rise)      433.0 ps   350.6 ps   292.9 ps            `make handoff`
+latest sink, model's maximum path (rise)        531.8 ps   414.7 ps   358.2 ps            `make handoff`
+latest core sink, flat routed timing            531.2 ps              355.3 ps   595 ps   `make clock-table`
+latest control sink, flat routed timing         506.2 ps              328.4 ps   714 ps   `make clock-table`
+core skew across both levels                    81.7 ps               50.0 ps    100 ps   `make clock-table`
+mean of the top's 2,915 core port registers     492.0 ps              333.0 ps            `make clock-table`
+mean of the top's 51 control port registers     476.4 ps              304.3 ps            `make clock-table`
+`clk` pin capacitance                           2.76 fF    2.95 fF    3.25 fF             `make handoff`
 =============================================== ========== ========== ========== ======== =====================
 
 The flat routed timing is read at SS and FF only, so the TT column comes from the typical timing model alone. The
@@ -182,41 +183,41 @@ The partitions inside have budgets of their own (533 ps of the cycle outside eac
 the repository's budget table, to which `make check-budget-sdc` holds each partition's constraints, and they
 concern the chip only as part of the block's own timing.
 
-Pins that miss their budget in the flat timing on the top's layout-9 (`make flat-timing`): none. Flat timing
-passes in both modes at SS and FF (func: setup 0.0 ps at SS, a lockup latch that borrows, then +0.4 ps
-into the sequencer's `clock_gate_10`; hold +4.6 ps at SS and +3.2 ps at FF). The two misses of layout-7, the core
-reset into the sequencer (setup -0.1 ps) and the sequencer's read data into the top (hold under 0.05 ps), are
-closed by the partitions' timing models described below, which table setup and hold by input transition and
-give the earliest clock-to-output at FF.
+Pins that miss their budget in the flat timing on the top's layout-11 (`make flat-timing`,
+runs/volery_cce/flat_timing_layout11.txt): none. Flat timing passes in both modes at SS and FF (func: setup 0.0 ps
+at SS, a lockup latch that borrows, then +1.7 ps into the sequencer's `clock_gate_10`; hold +5.0 ps at SS and
++2.2 ps at FF). The pins with the least margin are the output `scan_out[17]`, with +3.1 ps of setup at SS, and the
+input `lnk0_rsp_valid`, with +2.2 ps of hold at FF.
 
 Clock and hold risks
 --------------------
 
 The plan names four risks of the clock plan. Each has a make target whose two reports, at SS and FF, are kept in
-the repository. All four were run at 0ccef2e on the slice's layout-9, the sequencer's layout-4 and the top's
-layout-9 (`make hold-classes` again at fd438c7, once it counted the ECO's endpoint buffers).
+the repository. All four were run at a0bcf4a on the slice's layout-10, the sequencer's layout-5 and the seventh
+build of the top's layout-11.
 
 - Paths across partition boundaries (`make crossings`). Of the 6,457 setup endpoints at SS that start outside
-  their own partition, none misses. The worst are the link inputs of slice 3, from 11.1 ps, whose capture
-  registers take the clock 82 ps before the launch edge from which the input's constraint counts. Hold at FF
-  passes on all 6,477 endpoints; the worst, 5.7 ps, is the top's outbound data into slice 3's store
-  registers, whose clock arrives 65 ps after the top's launch registers. The worst hold path of each crossing
-  endpoint carries 3,030 hold buffers at FF (280.8 um2): 707 in the top and 2,323 inside the slices and the sequencer.
-- Slice SRAM read paths (`make sram-read`). The 16 slice SRAM clock pins arrive 12.4 to 17.3 ps before their
-  slice's flop mean at SS and 5.1 to 13.2 ps before it at FF, and the read path's least setup slack is
-  545.3 ps at SS, so the 218 ps access and the staging mux have ample room.
+  their own partition, none misses. The worst is the sequencer's path to the output `scan_out[17]`, at 3.1 ps,
+  whose launch register takes the clock 79 ps after the edge from which the output's constraint counts. The link
+  inputs of slice 3 follow from 29.0 ps, and their capture registers take the clock 72 ps before the launch edge
+  from which the input's constraint counts. Hold at FF passes on all 6,477 endpoints; the worst, 2.2 ps, is the
+  link input `lnk0_rsp_valid` into slice 0, whose capture register takes the clock 32 ps after that launch edge.
+  The worst hold path of each crossing endpoint carries 2,775 hold buffers at FF (263.8 um2): 497 in the top
+  and 2,278 inside the slices and the sequencer.
+- Slice SRAM read paths (`make sram-read`). The 16 slice SRAM clock pins arrive 13.9 to 19.0 ps before their
+  slice's flop mean at SS and 6.4 to 14.7 ps before it at FF, and the read path's least setup slack is
+  545.6 ps at SS, so the 218 ps access and the staging mux have ample room.
 - Clock gates near the root (`make clock-gates`). The top's three gates sit one cell below the root and add
-  13.6 ps at SS (8.0 ps at FF); each partition's entry gate sits behind its clock port buffer and adds 16.5 ps
-  (slices) or 17.9 ps (sequencer) at SS. The other branches match them with delay cells on the trunk ahead of
-  each partition's clock port (between 1 and 11 of them). The core leaves behind a gate have a mean of
-  489.7 ps at SS and those behind none 479.7 ps, 10.0 ps apart.
-- Hold buffers by path class (`make hold-classes`): slice 4.55%, sequencer 4.74% and top 7.33% of
-  standard-cell area, and 5.09% over the block (11,404 buffers), all under the requirement of 10%. At the top,
-  scan shifts from register to register take 3.07%, NoC inputs 2.63%, almost all of them into the outbound
-  data registers, and the partitions' outputs into the top's registers 0.92%. The top's ECO takes each hold
-  buffer down to the smallest delay cell that keeps 8 ps of hold on the extracted wires, which brought the top
-  from 10.35% on layout-8 to 7.33%. In the partitions the internal scan shifts take most (2.23% of the slices'
-  cells, 4.19% of the sequencer's).
+  13.5 to 13.6 ps at SS (8.0 to 8.1 ps at FF); each partition's entry gate sits behind its clock port buffer and
+  adds 16.5 ps (slices) or 18.1 ps (sequencer) at SS. The other branches match them with delay cells on the
+  trunk ahead of each partition's clock port (11 ahead of slice 0, none ahead of slice 3). The core leaves
+  behind a gate have a mean of 490.0 ps at SS and those behind none 476.0 ps, 14.0 ps apart.
+- Hold buffers by path class (`make hold-classes`): slice 4.55%, sequencer 4.73% and top 6.40% of
+  standard-cell area, and 4.92% over the block (10,773 buffers), all under the requirement of 10%. At the top,
+  scan shifts from register to register take 2.64%, NoC inputs 2.41%, almost all of them into the outbound
+  data registers, and the partitions' outputs into the top's registers 0.81%. The top's ECO takes each hold
+  buffer down to the smallest delay cell that keeps 8 ps of hold on the extracted wires. In the partitions the
+  internal scan shifts take most (2.23% of the slices' cells, 4.19% of the sequencer's).
 
 The arrival table at every partition clock port and SRAM clock pin (`make clock-table`) is also written as
 runs/volery_cce/clock_arrivals.csv, with the minimum, mean and maximum at SS and FF and the block's clock-port
@@ -229,10 +230,10 @@ Scan
 `clk` at 100 MHz, and the budgets of the shift row above apply. Capture, with `scan_en` low and `scan_mode` high,
 has no constraints of its own in either mode.
 
-The block has 24 chains at its pins. The scan flops have only an inverted output, so a chain delivers its pattern
-inverted once for each flop. The lengths below were traced by `make check-scan` on the slice's layout-9, the
-sequencer's layout-4 and the top's layout-9, whose shift simulation passes on every chain. The chains are stitched
-at placement, so they hold for every later layout built on the same placement.
+The block has 24 chains at its pins, with 30,093 flops on them. The scan flops have only an inverted output, so a
+chain delivers its pattern inverted once for each flop. The lengths below were traced by `make check-scan` on the
+slice's layout-10, the sequencer's layout-5 and the top's layout-11, whose shift simulation passes on every chain.
+The chains are stitched at placement, so they hold for every later layout built on the same placement.
 
 ============= =============================== ============================= ==================================
 chains        through                         flops a chain                 inverting
@@ -243,7 +244,7 @@ chains        through                         flops a chain                 inve
 ============= =============================== ============================= ==================================
 
 Where one of the top's chains passes between the core and control domains, a `DLLx1` lockup latch joins them.
-The flat timing on the top's layout-9 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
+The flat timing on the top's layout-11 (`make flat-timing`) names two, `scan_lockup_23_0` and `scan_lockup_23_1`,
 which are named for chain 23. In shift, `make flat-timing` on these layouts passes at SS and FF, and the top's
 sign-off passes setup and hold in shift at every corner.
 
@@ -264,16 +265,16 @@ grid      M8       both nets 1.6 um  21.6 um                                    
 The static drop allowed inside the block is 3% of the supply on each rail, measured from feed points on its M9
 straps. The drop in the chip's own grid up to those points is outside this share.
 
-================================= ============ ================ ============================================
+================================= ============ ================ ==================================================
 level                             share        at 0.70 V (TT)   measured
-================================= ============ ================ ============================================
-top grid, to each partition       1.5%         10.5 mV          1.19% on the top's layout-9 (0ccef2e)
-each slice, from its pins         1.5%         10.5 mV          1.03% on the slice's layout-9 (1a7b1bc)
-the sequencer, from its pins      1.5%         10.5 mV          0.59% on the sequencer's layout-4 (1a7b1bc)
+================================= ============ ================ ==================================================
+top grid, to each partition       1.5%         10.5 mV          1.30% on the top's layout-11 (a0bcf4a)
+each slice, from its pins         1.5%         10.5 mV          1.03% on the slice's layout-10 (80d88d0)
+the sequencer, from its pins      1.5%         10.5 mV          0.59% on the sequencer's layout-5 (80d88d0)
 a partition cell, in all          3%           21 mV
-================================= ============ ================ ============================================
+================================= ============ ================ ==================================================
 
-The measured shares come from sign-off's ir check of each level on the layouts now signed off.
+The measured shares come from sign-off's ir check of each level on these layouts.
 
 The IR drop check rests on the SRAMs drawing what they really draw. Each of the 18 SRAMs must draw at least 3 mW
 in the check, and nothing is added unless clock gating takes one below that. Its timing model charges about 6 mW
@@ -283,14 +284,14 @@ at full rate.
 run (typical corner, bench activity)     total        SRAMs        standard     make target
                                                                    cells
 ======================================== ============ ============ ============ ===========================
-`workload`, 2,048-cycle window           171.1 mW     111.3 mW     59.9 mW      `make idle-power`
-`idle`, 3,000-cycle window               9.3 mW       2.3 mW       7.0 mW       `make idle-power`
+`workload`, 2,048-cycle window           170.4 mW     111.3 mW     59.1 mW      `make idle-power`
+`idle`, 3,000-cycle window               9.1 mW       2.3 mW       6.8 mW       `make idle-power`
 ======================================== ============ ============ ============ ===========================
 
 ========================================== ============ ============ =============================================
 figure                                     value        limit        make target
 ========================================== ============ ============ =============================================
-idle against full load, standard cells     11.63%       at most 15%  `make idle-power`
+idle against full load, standard cells     11.53%       at most 15%  `make idle-power`
 least SRAM in sign-off's power run         5.969 mW     at least     `make sram-power`
                                                         3 mW
 ========================================== ============ ============ =============================================
@@ -335,19 +336,22 @@ passes through an SRAM is therefore an estimate: its read and write timing insid
 IR drop that it draws and the power totals above. The power figures rest on testbench activity at the typical
 corner.
 
-Every level has SIGNOFF PASS on these layouts: the slice and the sequencer on 28 checks each (layout-9 and layout-4), and the top on 30 with both partitions in place (layout-9, setup 0.0 ps at SS on a lockup latch that borrows, hold +3.2 ps at FF, IR 1.19%). What stays open is listed in sign-off's pending list, with its figure, and in the checks below that
-are not on that list.
+The slice and the sequencer have SIGNOFF PASS on 28 checks each (layout-10 and layout-5). The top's sign-off on
+layout-11, with both partitions in place, has SIGNOFF PASS on 30 checks (setup 0.0 ps at SS on a lockup latch
+that borrows, hold +5.0 ps at SS and +3.2 ps at FF, IR 1.30%). What stays open is listed in sign-off's pending
+list, with its figure, and the table below repeats the open figures of the project's own checks.
 
 ======================================= =========================================================== ===============
-item                                    figure on layouts 9, 4 and 9                                make target
+item                                    figure on layouts 10, 5 and 11                              make target
 ======================================= =========================================================== ===============
-port registers about their mean         top 31.8 ps at SS and 36.3 ps at FF, each slice 25.2 ps,    `make
-                                        against 20 ps                                               clock-table`
-partition port budgets                  17 flags at SS and 9 at FF, no budget changed; read port    `make budgets`
-                                        by port (runs/budgets_layout9_reading.txt), every group
-                                        meets timing over the whole path, least slack +5.7 ps
-timing models against their netlists    within 0.5 ps at the written transitions; at 96 ps the      `make
-                                        partitions' miss by up to 0.96 ps from interpolation        check-liberty`
+port registers about their mean         top core 42.5 ps at SS and 22.6 ps at FF, control 26.0 ps   `make
+                                        and 22.4 ps, each slice 25.3 ps and 21.4 ps, against 20 ps  clock-table`
+partition port budgets                  16 groups flagged at SS and 7 at FF, no budget changed;     `make budgets`
+                                        read port by port (runs/budgets_layout11_reading.txt),
+                                        all 70 rows meet timing over the whole path, least slack
+                                        +2.2 ps (hold at FF, `u_slice0/lnk_rsp_valid`)
+timing models against their netlists    the partitions' within 1% or 0.5 ps at every corner, at     `make
+                                        the written transitions and at 96 ps; the top's as well     check-liberty`
 ======================================= =========================================================== ===============
 
 Timing models
@@ -356,22 +360,23 @@ Timing models
 Each level's timing models (`make handoff`) are written one corner a session, without a driving cell on any
 pin, and carry the following.
 
-- Setup and hold at each input are tables by the input's transition, at 8, 16, 32, 64, 128 and 256 ps, each
-  value with the level's own derates. A single value holds only at the transition it was taken at, and the
-  block's inputs see transitions from under 10 ps to over 200 ps: on the top's layout-7 the sequencer's
-  `rst_n`, whose view was taken at 30 ps, was driven at 160 ps, and its setup value at SS grows from 39 ps at
-  10 ps of transition to 98 ps at 160 ps, since the input passes two hold cells. The top's timing read 52 ps of
-  slack on that path where flat timing read -0.1 ps.
+- Setup and hold at each input are tables by the input's transition, from 8 to 256 ps, each value with the
+  level's own derates. A single value holds only at the transition it was taken at, and with the constraints'
+  driving cells the top's inputs see transitions from 3.5 ps at FF to 148.0 ps at SS (the input slews that
+  `make views-volery_cce` writes beside the models).
 - Clock-to-output tables are measured at every load. A Liberty arc has one table, which serves early and late
-  paths alike, while a corner's earliest and latest arrivals differ by the cells' capacitance ranges (the
-  sequencer's `rd_line[27]` at FF: 174.0 ps early, 183.1 ps late). The FF model, with which the chip times
-  hold, holds the earliest arrival; the SS and TT models, with which it times setup, hold the latest. Setup
-  read through the FF model is therefore optimistic by up to about 13.5 ps, and hold read through the SS model
-  by up to about 25 ps (the check's unjudged rows below); the chip should time setup at SS and hold at FF.
+  paths alike, while a corner's earliest and latest arrivals differ by the cells' capacitance ranges. The FF
+  model, with which the chip times hold, holds the earliest arrival; the SS and TT models, with which it times
+  setup, hold the latest. Setup read through the FF model is therefore optimistic by up to about 15.8 ps at the
+  top and 13.4 ps in the partitions, and hold read through the SS model by up to about 29.1 and 25.0 ps (the
+  check's unjudged rows); the chip should time setup at SS and hold at FF.
 
 The check of each model against its netlist (`make check-liberty`, 1% or 0.5 ps) judges setup and hold at the
 transitions the models were written at and again at 96 ps, between two table points, and the corner's
-clock-to-output arrival. On these layouts (runs/liberty_layout9.txt) every model agrees within the bar at the written transitions and on its clock-to-output, and the top's three models pass at 96 ps too; the partitions' tables miss the bar at 96 ps by up to 0.96 ps, from linear interpolation between 64 and 128 ps (most of their arcs at TT and FF, one slice arc at SS). The models before missed there by up to 30.5 ps.
+clock-to-output arrival. On the partitions' layouts (runs/liberty_layout11.txt) the slice's and the sequencer's
+models agree within the bar at every corner, at the written transitions, at 96 ps and on their clock-to-output.
+The top's three models on layout-11 (runs/liberty_layout11.txt) agree within the bar at every corner as well,
+at the written transitions, at 96 ps, on the clock port's insertion and on their clock-to-output.
 
 Sources of the figures
 ----------------------
@@ -379,25 +384,24 @@ Sources of the figures
 ====================================== ======================================================= =================
 make target                            layouts read                                            commit of the run
 ====================================== ======================================================= =================
-sign-off and its ir check, partitions  slice layout-9 and sequencer layout-4, built at         0ccef2e
-                                       1a7b1bc and rebuilt unchanged at 0ccef2e
-sign-off and its ir check, top         top layout-9, built at 0ccef2e, with the partitions     a3f953c
-                                       above in place
-`make handoff`                         as above                                                fd438c7
-`make clock-table`, `make flat-timing` as above                                                0ccef2e
-`make figures`                         as above                                                0ccef2e
-`make hold-classes`                    as above                                                fd438c7
-`make idle-power`, `make sram-power`   as above                                                0ccef2e
-`make budgets`, `make scan-paths`      as above                                                0ccef2e
-`make check-scan`                      as above                                                0ccef2e
-`make crossings`, `make sram-read`,    as above                                                0ccef2e
+sign-off and its ir check, partitions  slice layout-10 and sequencer layout-5, built at        80d88d0
+                                       80d88d0
+sign-off and its ir check, top         top layout-11, seventh build, built at a0bcf4a, with    314e9e5
+                                       the partitions above in place
+`make handoff`                         as above                                                421a019
+`make clock-table`, `make flat-timing` as above                                                a0bcf4a
+`make figures`                         as above                                                a0bcf4a
+`make hold-classes`                    as above                                                a0bcf4a
+`make budgets`, `make scan-paths`      as above                                                a0bcf4a
+`make check-scan`                      as above                                                a0bcf4a
+`make crossings`, `make sram-read`,    as above                                                a0bcf4a
 `make clock-gates`
-`make check-liberty`                   the hand-off views of the same layouts, one session a   a3f953c
-                                       level and corner
+`make idle-power`, `make sram-power`   as above                                                a0bcf4a
+`make check-liberty`                   every level's hand-off views, netlist and parasitics    314e9e5
 ====================================== ======================================================= =================
 
 A commit named here means that commit's flow, with documents, run records, the committed hand-off views and the
 pending list changed in the working tree; none of those is an input of a build. Release 1.0 (4bee718) rebuilt
 the layouts before these, with the top's layout-7, from an empty build folder
-(runs/release/make_signoff_4bee718.txt). The layouts above were rebuilt from an empty build folder stage by stage,
-not by `make signoff`.
+(runs/release/make_signoff_4bee718.txt). The layouts above were not rebuilt from an empty build folder by
+`make signoff`.

@@ -235,5 +235,6 @@ sequencer 97    17        15   266   152 33       187            1,513 1,525 122
 top       34    15        12   78    87           68     91      913   4,719 144
 ========= ===== ========= ==== ===== === ======== ====== ======= ===== ===== ===== =====
 
-The top's views stage of layout-11 was not run to its end: each of its two runs was stopped when the build that
-it read was superseded.
+The top's layout-11 took seven builds of its ECO stage (runs/closure_layout11.rst). The seventh, at a0bcf4a in
+the same build folder from the same routed database, is the build that is handed off: ECO 6,725 s, final 130 s
+and views 4,722 s, each at 8 threads, the ECO beside a sign-off run and flat timing of the sixth build and the views beside the own checks.

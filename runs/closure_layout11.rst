@@ -3,8 +3,9 @@ Seventh closure pass
 
 This pass rebuilds the top from its clock tree as ``layout-11`` for the clock-pin slew that failed the top's
 sign-off on ``layout-10``. The partitions are unchanged: the slice's ``layout-10`` and the sequencer's
-``layout-5`` (built at 80d88d0) and their views. The top was built twice as ``layout-11``: the first build
-(1e251fe) met the slew limit but failed flat timing on hold, and the second (87f0027) changed only the ECO stage.
+``layout-5`` (built at 80d88d0) and their views. The top was built seven times as ``layout-11``, each build
+after the first changing only the ECO stage: the first build (1e251fe) met the slew limit but failed flat timing
+on hold, later builds failed on the ECO's hold or slew checks, and the seventh (a0bcf4a) is the build of record.
 
 Clock-pin slew
 --------------
@@ -48,7 +49,7 @@ check is clean, three rounds at the most.
 Builds
 ------
 
-The stages up to routing are the same in the three builds; only the ECO stage changed.
+The stages up to routing are the same in every build; only the ECO stage changed. The table gives the first three builds; the sections below give the later ones.
 
 =============================== ============================ ============================ ============================
                                 build 1 (1e251fe)            build 2 (87f0027)            build 3 (1d513ce)
@@ -108,7 +109,7 @@ round check (worst hold; slew and capacitance at SS)        mend
       at 336.7 ps                                          repair_design buffered 26 nets
 2     hold clean on the views; flat +0.31 ps at FF shift    1 hold buffer
       (ob_data_reg[135]/D); no slew violation
-3     21 scan-enable pins over 320 ps (up to 329.3 ps),     4 hold buffers; the scan-enable driver, a BUFx24,
+3     21 scan-enable pins over 320 ps (up to 329.3 ps),   4 hold buffers; the scan-enable driver, a BUFx24,
       all on one net; flat +1.48 ps at FF                  had no stronger cell, so the net was left
 4     no slew violation; flat +1.88 ps at FF               1 hold buffer
       (ob_data_reg[227]/D)
@@ -167,6 +168,34 @@ sign-off were not run in this pass. A make handoff in the main build folder afte
 there, since its scripts had changed, and was stopped: that folder's ECO database is no longer build 5's, while
 its final database, GDS, netlist and SPEF still are.
 
+Build 7: the build of record
+----------------------------
+
+Build 7 ran the ECO of a0bcf4a, whose scripts differ from build 6's only in comments, in the main build folder
+from the same routed database. Its ECO (6,725 s) repeated build 6's round for round and ended clean in the same
+way, and its final netlist and DEF are byte for byte build 6's. While it ran, flat timing and a sign-off run without --record were made on build 6's own folder: flat timing gave the figures below, and sign-off passed 28 checks, electrical among them, and failed only rebuilt and record, which wait for hand-off views. After make handoff and make handoff-record (314e9e5), sign-off with --record passed 30 checks at 314e9e5 (runs/volery_cce/signoff_layout11.txt): **SIGNOFF PASS**. Its slack check reads setup 0.0 ps at SS (the lockup latch that borrows) and hold +5.0 ps at SS and +3.2 ps at FF in both modes, its clocks check 49.3 ps of clock-pin slew at TT (`u_noc_read/stale_reg[6]/CLK`, 0 of 4,688 pins over 60 ps), its ir check 1.30% on VSS and 1.17% on VDD, and electrical, routing, drc and lvs pass.
+
+Figures of build 7
+------------------
+
+Flat timing passes in both modes at SS and FF (runs/volery_cce/flat_timing_layout11.txt): func setup 0.0 ps at
+SS (the lockup latch that borrows; next +1.7 ps at `u_seq/clock_gate_10/ENA`, and `scan_out[17]`, build 5's
+miss, +3.1 ps), func hold +5.0 ps at SS and +2.2 ps at FF, shift hold +5.0 and +2.4 ps, `scan_en` setup
++2,183.4 ps at SS and hold +23.3 ps at SS and +9.9 ps at FF. The ECO's mends changed that path's buffers between
+builds 5 and 6, and the ECO still checks no setup after a reroute.
+
+make clock-table (runs/volery_cce/clock_table_layout11.txt): insertion at most 531.2 ps at SS (control 506.2 ps),
+core skew 81.7 ps at SS and 50.0 ps at FF, SRAM clock pins all before their level's flop mean. The port registers
+still miss 20 ps: the top's core ports -42.5 ps at SS and -22.6 ps at FF, the control ports +26.0 and +22.4 ps,
+each slice -25.3 and -21.4 ps. make figures (runs/volery_cce/figures_layout11.txt): the top's hold buffers are
+6.41% of its standard-cell area, 4.92% over every level; 117,584 cells over every level. make budgets flags 16
+groups at SS and 7 at FF (runs/budgets_layout11.txt); read port by port (runs/budgets_layout11_reading.txt) every
+one of the 70 group and check rows meets timing, the least slack +2.2 ps (hold at FF, `u_slice0/lnk_rsp_valid`).
+idle-power (11.53%), sram-power (5.969 mW the least), check-scan (24 top chains, 30,093 flops), check-four-state
+and scan-inputs pass, and the analyses (crossings, sram-read, clock-gates, hold-classes, scan-paths) were rerun
+into runs/volery_cce. make check-liberty on the hand-off folder passes every level's model at SS, TT and FF
+(runs/liberty_layout11.txt).
+
 Figures of build 2
 ------------------
 
@@ -201,4 +230,4 @@ Stage times
 
 Build 1 at 8 threads, in seconds: cts 87, repair 68, balance 91, route 913, ECO 1,558, final 157. Build 2's ECO
 took 4,719 s (three rounds of checks and mends, each with a detailed route of every signal net) and its final
-stage 144 s; build 3's ECO failed after 4,690 s. The views stage of build 1 and of build 2 was stopped before it ended, since each was superseded.
+stage 144 s; build 3's ECO failed after 4,690 s. The views stage of build 1 and of build 2 was stopped before it ended, since each was superseded. Build 5's ECO took 7,087 s and build 6's 6,860 s, five rounds each. Build 7's ECO took 6,725 s, its final stage 130 s and its views 4,722 s; its sign-off run with --record took 759 s.

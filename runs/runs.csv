@@ -125,3 +125,6 @@ layout-10,volery_cce,final,9e005d1,0.0,0.0,3.5,,,408595,14448,third build; scan_
 layout-11,volery_cce,final,1e251fe,0.0,0.0,0.6,,,409091,14448,first build; a gate buffer per region and each beside its gate; clock pins 49.3 ps at TT (probe); ECO mend left dsc_data_reg[4]/D at -1.7 ps at FF and scan_en at -4.6 ps at SS in shift (flat timing fails)
 layout-11,volery_cce,final,87f0027,0.0,0.0,3.2,,,409068,14448,second build; ECO checks func and shift on the views and flat, three mends (14/1/8 hold buffers); flat timing passes; sign-off (no record) passes clocks (49.9 ps at TT) and slack but fails routing/drc/lvs on dropped patches and electrical on one pin
 layout-11,volery_cce,final,d5c9eee,0.0,0.0,2.3,,,408909,14448,fifth build; ECO mends hold and sizes up the driver of each net over the slew limit; five rounds; sign-off without record passes routing/drc/lvs/slack/clocks (49.0 ps at TT) and fails electrical on wire2806/A (324.4 ps at SS); flat timing fails func setup at SS by 0.9 ps (scan_out[17])
+layout-11,volery_cce,final,ab59d7e,0.0,0.0,3.2,,,408935,14448,sixth build (own build folder); ECO mends every net over 272 ps once (stronger driver or a buffer for the late pins); five rounds end clean; flat timing passes; sign-off without record passes 28 checks (electrical among them) and fails only rebuilt and record
+layout-11,volery_cce,final,a0bcf4a,0.0,0.0,3.2,,,408935,14448,seventh build; ECO script comments only against the sixth; final netlist and DEF byte for byte the sixth's; flat timing passes in both modes (func hold +5.0 SS/+2.2 FF)
+layout-11,volery_cce,signoff,314e9e5,0.0,,3.2,,,,3239.8,SIGNOFF PASS (30 checks) with the slice's layout-10 and the sequencer's layout-5 in place and their hand-off views; clock pins 49.3 ps at TT; IR 1.30%

@@ -47,16 +47,16 @@ volery_cce,bench_share_cycles,1094
 volery_cce,bench_store_bytes_per_cycle,64
 volery_cce,bench_workload_from_ns,1566
 volery_cce,bench_workload_to_ns,3386.6
-volery_cce,cell_area_um2,3327.05
+volery_cce,cell_area_um2,3239.81
 volery_cce,core_area_um2,56222.7
 volery_cce,die_area_um2,58113
 volery_cce,excepted_endpoints,36
-volery_cce,exceptions,9
-volery_cce,hold_slack_ns,0.003203
+volery_cce,exceptions,8
+volery_cce,hold_slack_ns,0.003157
 volery_cce,max_delays_ns,0.889
 volery_cce,period_ns,0.889
-volery_cce,power_mw,166.685
+volery_cce,power_mw,165.993
 volery_cce,setup_slack_ns,0
-volery_cce,synth_cells,12913
-volery_cce,timed_endpoints,25672
-volery_cce,wire_length_um,253616
+volery_cce,synth_cells,12879
+volery_cce,timed_endpoints,30427
+volery_cce,wire_length_um,256043

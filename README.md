@@ -7,24 +7,20 @@ the local NoC. It is built in ASAP7 for a 1.125 GHz core clock (889 ps at SS, 0.
 partitions (`cce_slice`, `u_slice0` to `u_slice3`) and a sequencer partition (`cce_seq`, `u_seq`) under the top
 level `volery_cce`, with 18 `fakeregfile_128x64` SRAMs.
 
-![Routed top level (layout-11, fifth build): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final.png)
+![Routed top level (layout-11): four slices and the sequencer along the north edge, the top's band along the south edge](runs/volery_cce/final.png)
 
-**Status: the top is not signed off.** The partitions are signed off: the slice's `layout-10` and the
-sequencer's `layout-5` (both built at 80d88d0) each have **SIGNOFF PASS** with `--record`, 28 checks
-(runs/cce_slice/signoff_layout10.txt, runs/cce_seq/signoff_layout5.txt). The top was rebuilt from its clock tree
-as `layout-11` for the clock-pin slew that failed its sign-off on `layout-10`; runs/closure_layout11.rst records
-the cause, the fix and the builds. Its fifth build (ECO at d5c9eee) passes every check of a sign-off run without
-`--record` but electrical, on one pin (`wire2806/A`, 324.4 ps against 320 ps at SS after the ECO's last reroute),
-and rebuilt and record, which wait for its hand-off views (runs/volery_cce/signoff_layout11_build5.txt): routing,
-drc and lvs pass, the clock pins read at most 49.0 ps at TT, and hold is +5.9 ps at SS and +2.3 ps at FF on the
-partitions' views. Flat timing on that build fails func setup at SS by 0.9 ps on one path, `u_seq` to the output
-`scan_out[17]`, which sign-off's slack check, on the views, passes at +12.3 ps. A sixth build, with the ECO
-as of ab59d7e, which mends every net over 85% of the slew limit before each reroute, ended its ECO with no hold
-endpoint under 2 ps and no slew violation; its views, flat timing and sign-off were not run. The committed
-handoff/ files are still layout-9's. Unless a row says otherwise, the top's figures below are those of the fifth
-build of `layout-11`, and the partitions' those of the layouts above. Open, each in signoff/pending: the top's
-sign-off, flat timing, the core port-register spread (top -43.0 ps at SS and -22.1 ps at FF, slices -25.3 and
--21.4 ps) and the control port registers' (+25.9 and +22.2 ps), and the port-budget flags. Release 1.0 (4bee718) holds layout-7.
+**Status: every level is signed off.** The layouts are the slice's `layout-10` and the sequencer's `layout-5`
+(both built at 80d88d0) and the top's `layout-11` (its seventh build, built at a0bcf4a), which handoff/ holds.
+Each has **SIGNOFF PASS** with `--record`: the slice and the sequencer on 28 checks each
+(runs/cce_slice/signoff_layout10.txt, runs/cce_seq/signoff_layout5.txt), the top on 30 at 314e9e5 with both
+partitions and the hand-off views of that commit in place (runs/volery_cce/signoff_layout11.txt). Flat timing
+passes in both modes at SS and FF, and the timing models of every level agree with their netlists at SS, TT and
+FF (`make check-liberty`, runs/liberty_layout11.txt). Open, each in signoff/pending with its figure: the core
+port-register spread (top -42.5 ps at SS and -22.6 ps at FF, slices -25.3 and -21.4 ps, against 20 ps), the
+control port registers' (+26.0 and +22.4 ps) and the port-budget flags. Unless a row says otherwise, the figures
+below come from these layouts: the own checks ran at a0bcf4a and 421a019, sign-off and `make check-liberty` at
+314e9e5. runs/closure_layout11.rst records the builds of the top's layout-11. Release 1.0 (4bee718) holds
+layout-7.
 
 ## Targets and results
 
@@ -33,32 +29,32 @@ layouts are those above.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off at every level | SIGNOFF PASS | slice and sequencer PASS (28 checks each); top **not signed off** on layout-11 (fifth build, without --record: 28 checks pass, electrical fails on one pin, rebuilt and record wait for hand-off views); the top's last PASS was layout-9 (30 checks) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
+| sign-off at every level | SIGNOFF PASS | PASS at every level: slice 28 checks, sequencer 28, top 30 (layout-11, at 314e9e5) | `signoff run signoff/LEVEL.toml --out build/so_LEVEL --record` |
 | store and load throughput | at least 64 B a cycle | 64 B a cycle each, on eleven shares of 32 to 128 chunks posted back to back | bench `workload` in sign-off |
 | 64 KiB share, less the switch model's delays | at most 1,100 cycles | 1,094 cycles | as above |
 | group-complete to first load request | at most 16 cycles | 13 cycles | as above |
 | setup and hold in each partition, extracted, both modes | no violation | slice +16.8 ps setup, +4.8 ps hold; sequencer +1.7 ps, +9.2 ps | partition sign-off (slice layout-10, sequencer layout-5) |
-| setup and hold at the top, on the partitions' views | no violation | setup 0.0 ps at SS (a lockup latch that borrows), hold +5.9 ps at SS and +2.3 ps at FF, in func and in shift | top sign-off, slack check (fifth build of layout-11, without --record) |
-| setup and hold flat across both levels | no violation | func: setup **-0.9 ps** at SS (`u_seq/u_issue/read_line_reg[5]` to `scan_out[17]`, **open**), hold +5.9 ps at SS and +2.3 ps at FF; shift: hold +3.4 ps at SS and +2.3 ps at FF, `scan_en` setup +2,059.5 ps at SS and hold +10.0 ps at FF | `make flat-timing`, runs/volery_cce/flat_timing_layout11.txt |
-| core insertion, root to any clock pin | at most 595 ps | 530.6 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout11.txt |
-| control insertion | at most 714 ps | 506.8 ps at SS | as above |
-| core skew across both levels | at most 100 ps | 82.1 ps at SS, 49.3 ps at FF | as above |
-| clock pin slew at TT | at most 60 ps | 49.0 ps at `u_noc_read/stale_reg[6]/CLK` (71.9 ps on layout-10) | top sign-off, clocks check (fifth build of layout-11) |
-| port registers about their mean | within 20 ps (plan); 44.45 ps (core) and 88.9 ps (control) in sign-off | top core 43.0 ps at SS and 22.1 ps at FF (**open**), top control 25.9 and 22.2 ps (**open**), slices 25.3 and 21.4 ps (**open**), sequencer 15.3 ps; sign-off's port skew passes | as above |
+| setup and hold at the top, on the partitions' views | no violation | setup 0.0 ps at SS (a lockup latch that borrows), hold +5.0 ps at SS and +3.2 ps at FF, in func and in shift | top sign-off, slack check |
+| setup and hold flat across both levels | no violation | func: setup 0.0 ps at SS (the same latch), hold +5.0 ps at SS and +2.2 ps at FF; shift: hold +5.0 ps at SS and +2.4 ps at FF, `scan_en` setup +2,183.4 ps at SS and hold +9.9 ps at FF | `make flat-timing`, runs/volery_cce/flat_timing_layout11.txt |
+| core insertion, root to any clock pin | at most 595 ps | 531.2 ps at SS | `make clock-table`, runs/volery_cce/clock_table_layout11.txt |
+| control insertion | at most 714 ps | 506.2 ps at SS | as above |
+| core skew across both levels | at most 100 ps | 81.7 ps at SS, 50.0 ps at FF | as above |
+| clock pin slew at TT | at most 60 ps | 49.3 ps at `u_noc_read/stale_reg[6]/CLK`, 0 of 4,688 pins over | top sign-off, clocks check |
+| port registers about their mean | within 20 ps (plan); 44.45 ps (core) and 88.9 ps (control) in sign-off | top core 42.5 ps at SS and 22.6 ps at FF (**open**), top control 26.0 and 22.4 ps (**open**), slices 25.3 and 21.4 ps (**open**), sequencer 15.3 ps; sign-off's port skew passes | as above |
 | SRAM clock pins | at or before their level's flop mean | all 36 | as above |
-| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 6.39%, 4.92% over every level | `make figures`, runs/volery_cce/figures_layout11.txt |
-| idle power against full load | at most 15% | 11.53%: 6.82 mW against 59.12 mW of standard cells (second build of layout-11) | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout11.txt |
-| SLVT share of cells | at most 32% | 8.47% slice, 6.67% sequencer, 6.00% top | `make figures` |
+| hold buffers | under 10% of standard-cell area | slice 4.55%, sequencer 4.74%, top 6.41%, 4.92% over every level | `make figures`, runs/volery_cce/figures_layout11.txt |
+| idle power against full load | at most 15% | 11.53%: 6.82 mW against 59.12 mW of standard cells | `make idle-power`, typical corner, runs/volery_cce/idle_power_layout11.txt |
+| SLVT share of cells | at most 32% | 8.47% slice, 6.67% sequencer, 5.99% top | `make figures` |
 | utilization at the start | 53% per partition | 53.1% slice, 52.6% sequencer | as above |
 | channels between partitions | at most 12 um | 10.46 to 10.57 um | as above |
 | die area at the outline of RTL freeze | slice 6,730, sequencer 12,920, top 58,200 um2 | slice 6,721.4 (50.60 x 132.84 um), sequencer 12,905, top 58,113 | sign-off `goals` |
-| static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59% (their sign-off on layout-10 and layout-5), top 1.30% (VSS; fifth build of layout-11) | sign-off `ir` |
-| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 (second build of layout-11) | `make sram-power`, runs/volery_cce/idle_power_layout11.txt |
-| size against the estimate of 118,000 cells | estimate | 117,577 cells over every level on these layouts; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
+| static IR drop | 1.5% per level, 3% per rail | slice 1.03%, sequencer 0.59% (their sign-off on layout-10 and layout-5), top 1.30% (VSS) | sign-off `ir` |
+| SRAM power in the IR drop check | at least 3 mW each | 5.969 mW the least of 18 | `make sram-power`, runs/volery_cce/idle_power_layout11.txt |
+| size against the estimate of 118,000 cells | estimate | 117,584 cells over every level; synthesized slice 10,515 x 4, sequencer 38,746 | `make figures`; synthesis |
 | coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.4% of branches | top sign-off |
-| scan shift through every chain | every chain | slice 4, sequencer 4 (layout-10 and layout-5), top 24 chains (30,093 flops with the partitions, second build of layout-11) pass | `make check-scan` |
+| scan shift through every chain | every chain | slice 4, sequencer 4 (layout-10 and layout-5), top 24 chains (30,093 flops with the partitions) pass | `make check-scan` |
 | four-state reset simulation | no control output unknown | pass | `make check-four-state` |
-| scan-input false paths | proved | pass; 74 cells on them, none from setup repair, and without the false path 11 of the 24 would miss setup at SS (worst -106.9 ps) | `make scan-inputs`; `make scan-paths`, runs/volery_cce/scan_paths.txt |
+| scan-input false paths | proved | pass; 74 cells on them, none from setup repair, and without the false path 11 of the 24 would miss setup at SS (worst -104.9 ps) | `make scan-inputs`; `make scan-paths`, runs/volery_cce/scan_paths.txt |
 
 Figures that pass through an SRAM, that is its read and write timing, its power, the IR drop that it draws and
 the power totals, rest on the SRAM's typical-only view (with 10% derates for the slow and fast corners) and are
@@ -72,31 +68,20 @@ count (96, the value now set), and the sequencer about 39,000 against 20,000. ru
 Closed: the specification, interface and partition documents, the design review table, the protocol and
 pipeline models, the reference model, the RTL, the testbench with its twelve runs and three extra runs, the mutant
 bars at every level, the scan shift and four-state simulations, the constraints of every level and mode, every
-level's layout and GDS, sign-off of the slice and the sequencer (SIGNOFF PASS), flat hold across both levels in
-both modes, the clock-pin slew at the top, insertion and skew, the hold-buffer share at every level and over the
-block, and the SLVT, utilization, channel and die-area targets.
+level's layout and GDS, sign-off of every level (SIGNOFF PASS), the hand-off views and their timing models, flat setup and hold across both levels in both modes, the clock-pin
+slew at the top, insertion and skew, the hold-buffer share at every level and over the block, idle and SRAM
+power, and the SLVT, utilization, channel and die-area targets.
 
-Open:
+Open, each a row of signoff/pending:
 
-- the top's sign-off on `layout-11`: the fifth build fails electrical on one pin (`wire2806/A`, 324.4 ps against
-  320 ps at SS), and rebuilt and record, which wait for its hand-off views; a sixth build with the ECO as of ab59d7e,
-  which mends every net over 85% of the slew limit before each reroute, ended its ECO clean, and its views, flat
-  timing and sign-off were not run (signoff/pending top_signoff, runs/closure_layout11.rst);
-- flat timing on that build: func setup at SS misses by 0.9 ps on the path from `u_seq` to `scan_out[17]`, which
-  sign-off's slack check on the views passes at +12.3 ps (signoff/pending flat_timing);
-- the top's core port registers, 43.0 ps about their mean at SS and 22.1 ps at FF against 20 ps, the control
-  port registers' 25.9 and 22.2 ps, and the slices' 25.3 and 21.4 ps (signoff/pending). The delay cells slow
-  more from FF to SS than the trunk's wire, so the balance cannot meet one target at both corners
-  (runs/closure_layout11.rst, Port-register spread);
-- make budgets flags 17 port groups at SS and 9 at FF on layout-9 (runs/budgets_layout9.txt). Read port by port
-  (runs/budgets_layout9_reading.txt), every group meets timing over the whole path, the least slack +5.7 ps;
-  no budget was changed. On the second build of layout-11 it flags 18 groups at SS and 7 at FF
-  (runs/budgets_layout11.txt), not yet read port by port, and it was not run on the fifth (signoff/pending);
-- the timing models: the partitions' views of layout-10 and layout-5 agree with their netlists within 1% or
-  0.5 ps at SS, TT and FF, at the written transitions and at 96 ps (scripts/liberty_check.tcl run by hand,
-  runs/liberty_layout10.txt); the top's views of layout-11 were not checked, and `make check-liberty` was not run
-  (signoff/pending liberty_views);
-- `make signoff` was not run end to end from an empty build folder on the current layouts.
+- the top's core port registers, 42.5 ps about their mean at SS and 22.6 ps at FF against 20 ps, the control
+  port registers' 26.0 and 22.4 ps, and the slices' 25.3 and 21.4 ps. The delay cells slow more from FF to SS
+  than the trunk's wire, so the balance cannot meet one target at both corners (runs/closure_layout11.rst,
+  Port-register spread);
+- make budgets flags 16 port groups at SS and 7 at FF (runs/budgets_layout11.txt). Read port by port
+  (runs/budgets_layout11_reading.txt), every group meets timing over the whole path, the least slack +2.2 ps
+  (hold at FF); no budget was changed;
+- `make signoff` was not run end to end from an empty build folder on these layouts.
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
 (constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off, the flow's stages and the flat
@@ -107,28 +92,13 @@ them.
 
 ## Release status
 
-Release 1.0 is commit 4bee718. `make signoff` rebuilt every level from an empty build folder in a fresh clone
-(`make -j2 signoff`, started at 8ae4486: layouts 3 h 1 min, hand-off 22 min; then continued at 4bee718, which
-changes only the order of make signoff's steps, CI's sign-off folders and documents: 1 h 3 min), and ended
-OPEN: every sign-off is SIGNOFF PASS (slice 28 checks, sequencer 28, top 30), every own check passes but three
-whose misses are the pending rows flat_timing, port_register_spread and port_budgets
-(runs/release/make_signoff_4bee718.txt, runs/release/signoff_steps_*.txt). The rebuilt netlists, DEFs, databases, timing models
-and hand-off views are byte for byte those of the layouts it released (slice layout-9, sequencer layout-4, top layout-7); every level's SPEF differs only in its date line.
-`signoff run --release` at 4bee718 on the rebuilt layouts passes at every level: slice 29 checks, sequencer 29,
-top 31 (runs/release/release_*.txt).
-doc/release.rst records the tools, thread counts, run times and the checks not run.
-
-Since release 1.0, b50aea6 changed the partitions' views stage and with it every stage of the top from its
-clock tree on, and 0ccef2e changed the top's ECO stage, so the release records above are layout-7's. Layout-8
-passed `signoff run --release` at cb34eba (31 checks, runs/volery_cce/release_layout8.txt). Layout-9 was built
-stage by stage from an empty build folder at 0ccef2e, with the partitions rebuilt in the same folder, and
-signed off in the same way, and passes `signoff run --release` at a74cfd3 (31 checks,
-runs/volery_cce/release_layout9.txt). `make signoff` at 0e51036, on that build folder with every stage up to
-date, ended OPEN in 2,212 s: every sign-off is SIGNOFF PASS (slice 28 checks, sequencer 28, top 30), and every own
-check passes but three whose misses are the pending rows port_budgets, port_register_spread and liberty_views
-(runs/release/make_signoff_0e51036.txt, runs/release/signoff_steps_0e51036.txt). It has not been run end to end
-from an empty build folder on layout-9. A CI dry run (.ci/run in a fresh clone of a74cfd3 with an empty HOME)
-passed in 988 s. Neither the top's layout-10 nor its layout-11 has a sign-off record or a release run.
+Release 1.0 is commit 4bee718, which holds the slice's layout-9, the sequencer's layout-4 and the top's
+layout-7. There `make signoff` rebuilt every level from an empty build folder in a fresh clone and ended OPEN,
+every sign-off SIGNOFF PASS and every own check passing but those whose misses are pending rows
+(runs/release/make_signoff_4bee718.txt), and `signoff run --release` passed at every level
+(runs/release/release_*.txt). doc/release.rst records the tools, thread counts, run times and the checks not
+run. The layouts above have not been released: neither `signoff run --release` nor `make signoff` from an empty
+build folder has been run on them.
 
 ## Tools
 
