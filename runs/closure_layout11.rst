@@ -173,7 +173,14 @@ Build 7: the build of record
 
 Build 7 ran the ECO of a0bcf4a, whose scripts differ from build 6's only in comments, in the main build folder
 from the same routed database. Its ECO (6,725 s) repeated build 6's round for round and ended clean in the same
-way, and its final netlist and DEF are byte for byte build 6's. While it ran, flat timing and a sign-off run without --record were made on build 6's own folder: flat timing gave the figures below, and sign-off passed 28 checks, electrical among them, and failed only rebuilt and record, which wait for hand-off views. After make handoff and make handoff-record (314e9e5), sign-off with --record passed 30 checks at 314e9e5 (runs/volery_cce/signoff_layout11.txt): **SIGNOFF PASS**. Its slack check reads setup 0.0 ps at SS (the lockup latch that borrows) and hold +5.0 ps at SS and +3.2 ps at FF in both modes, its clocks check 49.3 ps of clock-pin slew at TT (`u_noc_read/stale_reg[6]/CLK`, 0 of 4,688 pins over 60 ps), its ir check 1.30% on VSS and 1.17% on VDD, and electrical, routing, drc and lvs pass.
+way, and its final netlist and DEF are byte for byte build 6's. While it ran, flat timing and a sign-off run
+without --record were made on build 6's own folder: flat timing gave the figures below, and sign-off passed 28
+checks, electrical among them, and failed only rebuilt and record, which wait for hand-off views. After make
+handoff and make handoff-record (314e9e5), sign-off with --record passed 30 checks at 314e9e5
+(runs/volery_cce/signoff_layout11.txt): **SIGNOFF PASS**. Its slack check reads setup 0.0 ps at SS (the lockup
+latch that borrows) and hold +5.0 ps at SS and +3.2 ps at FF in both modes, its clocks check 49.3 ps of clock-pin
+slew at TT (`u_noc_read/stale_reg[6]/CLK`, 0 of 4,688 pins over 60 ps), its ir check 1.30% on VSS and 1.17% on
+VDD, and electrical, routing, drc and lvs pass.
 
 Figures of build 7
 ------------------
@@ -181,8 +188,8 @@ Figures of build 7
 Flat timing passes in both modes at SS and FF (runs/volery_cce/flat_timing_layout11.txt): func setup 0.0 ps at
 SS (the lockup latch that borrows; next +1.7 ps at `u_seq/clock_gate_10/ENA`, and `scan_out[17]`, build 5's
 miss, +3.1 ps), func hold +5.0 ps at SS and +2.2 ps at FF, shift hold +5.0 and +2.4 ps, `scan_en` setup
-+2,183.4 ps at SS and hold +23.3 ps at SS and +9.9 ps at FF. The ECO's mends changed that path's buffers between
-builds 5 and 6, and the ECO still checks no setup after a reroute.
++2,183.4 ps at SS and hold +23.3 ps at SS and +9.9 ps at FF. The ECO still checks no setup after a reroute, so
+that margin was not checked before the flat run.
 
 make clock-table (runs/volery_cce/clock_table_layout11.txt): insertion at most 531.2 ps at SS (control 506.2 ps),
 core skew 81.7 ps at SS and 50.0 ps at FF, SRAM clock pins all before their level's flop mean. The port registers

@@ -65,12 +65,12 @@ count (96, the value now set), and the sequencer about 39,000 against 20,000. ru
 
 ## Closed and open
 
-Closed: the specification, interface and partition documents, the design review table, the protocol and
-pipeline models, the reference model, the RTL, the testbench with its twelve runs and three extra runs, the mutant
-bars at every level, the scan shift and four-state simulations, the constraints of every level and mode, every
-level's layout and GDS, sign-off of every level (SIGNOFF PASS), the hand-off views and their timing models, flat setup and hold across both levels in both modes, the clock-pin
-slew at the top, insertion and skew, the hold-buffer share at every level and over the block, idle and SRAM
-power, and the SLVT, utilization, channel and die-area targets.
+Closed: the specification, interface and partition documents, the design review table, the protocol and pipeline
+models, the reference model, the RTL, the testbench with its twelve runs and three extra runs, the mutant bars at
+every level, the scan shift and four-state simulations, the constraints of every level and mode, every level's
+layout and GDS, sign-off of every level (SIGNOFF PASS), the hand-off views and their timing models, flat setup and
+hold across both levels in both modes, the clock-pin slew at the top, insertion and skew, the hold-buffer share at
+every level and over the block, idle and SRAM power, and the SLVT, utilization, channel and die-area targets.
 
 Open, each a row of signoff/pending:
 
