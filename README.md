@@ -81,7 +81,10 @@ Open, each a row of signoff/pending:
 - make budgets flags 16 port groups at SS and 7 at FF (runs/budgets_layout11.txt). Read port by port
   (runs/budgets_layout11_reading.txt), every group meets timing over the whole path, the least slack +2.2 ps
   (hold at FF); no budget was changed;
-- `make signoff` was not run end to end from an empty build folder on these layouts.
+- `make signoff` ran at 612270c on the build folder, where every stage was up to date, and ended OPEN in
+  3,075 s on the rows port_budgets and port_register_spread, every level SIGNOFF PASS and every other own check
+  passing (runs/release/make_signoff_612270c.txt); it has not been run from an empty build folder on these
+  layouts.
 
 Timing exceptions: the functional mode's setup paths from the scan inputs are false
 (constraints/volery_cce.func_scan.sdc), proved by `make scan-inputs`. Sign-off, the flow's stages and the flat
@@ -98,7 +101,8 @@ every sign-off SIGNOFF PASS and every own check passing but those whose misses a
 (runs/release/make_signoff_4bee718.txt), and `signoff run --release` passed at every level
 (runs/release/release_*.txt). doc/release.rst records the tools, thread counts, run times and the checks not
 run. The layouts above have not been released: neither `signoff run --release` nor `make signoff` from an empty
-build folder has been run on them.
+build folder has been run on them. `make signoff` on the build folder at 612270c ended OPEN on pending rows
+only (runs/release/make_signoff_612270c.txt).
 
 ## Tools
 
