@@ -235,10 +235,10 @@ sequencer 97    17        15   266   152 33       187            1,513 1,525 122
 top       34    15        12   78    87           68     91      913   4,719 144
 ========= ===== ========= ==== ===== === ======== ====== ======= ===== ===== ===== =====
 
-The top's layout-11 took seven builds of its ECO stage (runs/closure_layout11.rst). The seventh, at a0bcf4a in
-the same build folder from the same routed database, is the build that is handed off: ECO 6,725 s, final 130 s
-and views 4,722 s, each at 8 threads, the ECO beside a sign-off run and flat timing of the sixth build and the views beside the own checks.
-`make signoff` then ran at 612270c on that build folder, with every stage up to date, and ended OPEN in 3,075 s
-on the rows port_budgets and port_register_spread, every level SIGNOFF PASS (slice 28 checks, sequencer 28, top
-30) and every other own check passing (runs/release/make_signoff_612270c.txt,
+The top's layout-11 took seven builds of its ECO stage (runs/closure_layout11.rst). The seventh, at a0bcf4a in the
+same build folder from the same routed database, is the build that is handed off: ECO 6,725 s, final 130 s and
+views 4,722 s, each at 8 threads, the ECO beside a sign-off run and flat timing of the sixth build and the views
+beside the own checks. `make signoff` then ran at 612270c on that build folder, with every stage up to date, and
+ended OPEN in 3,075 s on the rows port_budgets and port_register_spread, every level SIGNOFF PASS (slice 28
+checks, sequencer 28, top 30) and every other own check passing (runs/release/make_signoff_612270c.txt,
 runs/release/signoff_steps_612270c.txt).

@@ -5,7 +5,9 @@ This pass rebuilds the top from its clock tree as ``layout-11`` for the clock-pi
 sign-off on ``layout-10``. The partitions are unchanged: the slice's ``layout-10`` and the sequencer's
 ``layout-5`` (built at 80d88d0) and their views. The top was built seven times as ``layout-11``, each build
 after the first changing only the ECO stage: the first build (1e251fe) met the slew limit but failed flat timing
-on hold, later builds failed on the ECO's hold or slew checks, and the seventh (a0bcf4a) is the build of record.
+on hold, builds 2 to 5 ended with a routing, hold or slew miss or were stopped, the sixth ended its ECO clean in a
+build folder of its own, and the seventh (a0bcf4a), a replay of the sixth in the main build folder, is the build
+of record.
 
 Clock-pin slew
 --------------
@@ -49,7 +51,8 @@ check is clean, three rounds at the most.
 Builds
 ------
 
-The stages up to routing are the same in every build; only the ECO stage changed. The table gives the first three builds; the sections below give the later ones.
+The stages up to routing are the same in every build; only the ECO stage changed. The table gives the first
+three builds; the sections below give the later ones.
 
 =============================== ============================ ============================ ============================
                                 build 1 (1e251fe)            build 2 (87f0027)            build 3 (1d513ce)
@@ -237,4 +240,6 @@ Stage times
 
 Build 1 at 8 threads, in seconds: cts 87, repair 68, balance 91, route 913, ECO 1,558, final 157. Build 2's ECO
 took 4,719 s (three rounds of checks and mends, each with a detailed route of every signal net) and its final
-stage 144 s; build 3's ECO failed after 4,690 s. The views stage of build 1 and of build 2 was stopped before it ended, since each was superseded. Build 5's ECO took 7,087 s and build 6's 6,860 s, five rounds each. Build 7's ECO took 6,725 s, its final stage 130 s and its views 4,722 s; its sign-off run with --record took 759 s.
+stage 144 s; build 3's ECO failed after 4,690 s. The views stage of build 1 and of build 2 was stopped before it
+ended, since each was superseded. Build 5's ECO took 7,087 s and build 6's 6,860 s, five rounds each. Build 7's
+ECO took 6,725 s, its final stage 130 s and its views 4,722 s; its sign-off run with --record took 759 s.
